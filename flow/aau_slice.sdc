@@ -1,0 +1,49 @@
+# aau_slice constraints, functional mode
+
+# Core clock
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# Hold scan shift off
+set_case_analysis 0 [get_ports scan_en]
+
+# Drive and load every port
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derate cells and wires
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the register files more, since they have a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Count port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Top interface, registered in the top on both sides
+set top_inputs [get_ports -filter "direction == input" {req_* rsp_credit cfg_* core_rst_n}]
+set top_outputs [get_ports -filter "direction == output" {req_* rsp_* sts_*}]
+set_input_delay {*}$outside -max 300 $top_inputs
+set_input_delay {*}$outside -min 0 $top_inputs
+set_output_delay {*}$outside -max 300 $top_outputs
+set_output_delay {*}$outside -min 0 $top_outputs
+
+# L2 interface, with the east margin wire on top of the top's budget
+set l2_inputs [get_ports -filter "direction == input" l2_*]
+set l2_outputs [get_ports -filter "direction == output" l2_*]
+set_input_delay {*}$outside -max 570 $l2_inputs
+set_input_delay {*}$outside -min 0 $l2_inputs
+set_output_delay {*}$outside -max 570 $l2_outputs
+set_output_delay {*}$outside -min 0 $l2_outputs
+
+# Scan chain ends, registered in the top
+set_input_delay {*}$outside -max 300 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 300 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
