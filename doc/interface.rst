@@ -106,19 +106,24 @@ with these exceptions, which are usual for GPU atomics:
 
 - Subnormal inputs are taken as zero of the same sign, and a subnormal result
   is flushed to zero of the same sign.
-- Any NaN result is the canonical quiet NaN ``0x7FC00000``.
+- Any NaN result is the canonical quiet NaN ``0x7FC00000``, whether the
+  inputs were quiet or signalling NaNs.
 - An exact zero sum of operands of opposite sign is +0.
+- A flushed result keeps the sign of the exact sum. A sum in the subnormal
+  range is always exact, so it does not matter whether tininess is detected
+  before or after rounding.
 
 ``FMIN`` and ``FMAX`` return one of their two inputs unchanged (subnormals are
-not flushed). -0.0 counts as smaller than +0.0. If exactly one input is a NaN
-the other input is returned, and if both are NaN the result is ``0x7FC00000``.
+not flushed). -0.0 counts as smaller than +0.0. A value whose exponent is all
+ones and whose fraction is not zero is a NaN. If exactly one input is a NaN the
+other input is returned, and if both are NaN the result is ``0x7FC00000``.
 
 Append counters
 ~~~~~~~~~~~~~~~
 
 The top holds 64 append counters. Each has a 32-bit value and a 32-bit limit.
-An ``APPEND`` slot names counter ``address[5:0]``. Address bits ``[39:6]`` must
-be zero, or the slot is answered with ``ERROR``. The increment is operand
+An ``APPEND`` slot names counter ``address[5:0]``, which needs no alignment.
+Address bits ``[39:6]`` must be zero, or the slot is answered with ``ERROR``. The increment is operand
 ``[31:0]`` and operand ``[63:32]`` is ignored. If value + increment, computed
 without overflow, is at most the limit, the value becomes value + increment and
 the status is ``OK``. Otherwise the value is unchanged and the status is
@@ -183,7 +188,11 @@ An egress flit holds up to five 96-bit results. Result k lies in bits
 ``[4:0]`` are the valid bits of results 0 to 4, filled from result 0 upwards,
 and header bits ``[31:5]`` are zero. An invalid result slot is all zero.
 The packer sends a flit whenever it holds a result and a credit, without
-waiting to fill it.
+waiting to fill it. It takes up to one result from each slice and up to four
+of the top's own, five in all, and rotates its priority among these five
+sources by one each flit, so no source waits long. The flit bus is all zero
+while ``d2d_tx_valid`` is low. Egress credits that arrive while
+``d2d_link_up`` is low are dropped.
 
 .. list-table:: Result
    :header-rows: 1
@@ -245,7 +254,21 @@ different groups, and of unordered flits, are applied in the order in which
 the top dispatches them, and that order is free between groups.
 
 A malformed slot (reserved opcode, misaligned address, bad counter address) is
-answered with ``ERROR``, and the other slots of its flit go on as usual.
+answered with ``ERROR``, and the other slots of its flit go on as usual. In a
+flit that is answered as a whole (duplicate, beyond the window, stale, or
+refused for want of resources) a malformed slot gets the same answer as the
+other slots. In an early flit that is held, a malformed slot is answered with
+``ERROR`` at once and takes no held entry.
+
+An early flit with no valid slot sets its arrival bit like any other early flit.
+
+The ordered flit's own operations are applied before the flits that it
+releases. A hold slot is free again once its release token is queued, and a
+held entry once the slice has replayed its operation (``req_hold_credit``).
+A sender must keep fewer than 2048 sequence numbers of one group
+unacknowledged, so that a late copy of a flit is still recognised as stale or
+as a duplicate. Of two copies of one flit, the first accepted is applied and
+the other is answered with ``ERROR``.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -288,7 +311,13 @@ are byte address ``[39:4]``.
   acknowledged.
 
 A slice keeps up to ``MISS_ENTRIES`` reads outstanding and at most 4
-writebacks that are not yet acknowledged.
+writebacks that are not yet acknowledged. One miss entry is kept for misses
+found while a filled batch replays, and new requests are taken only while at
+least three entries are free (four while S2 holds an operation), so under a
+stream of new missing lines a slice keeps between ``MISS_ENTRIES`` - 3 and
+``MISS_ENTRIES`` - 1 reads outstanding. A slice presents at most one read and
+one writeback every two cycles on its port. A read held back by the
+unacknowledged writeback of its line also holds back the reads behind it.
 
 Address hashing
 ~~~~~~~~~~~~~~~
@@ -306,15 +335,16 @@ Feedthrough
 ``core_clk`` cycles later. ``ft_in_ctrl[0]`` is the beat's valid bit. The
 control field passes every cycle. The data passes in every cycle whose valid
 bit is set, and otherwise the output data holds its last valid beat. Neither
-reset touches the feedthrough, and two cycles of known input make every
-output known.
+reset touches the feedthrough. Two cycles of known input make the control
+output known, and the data output is known once a valid beat has passed.
 
 AHB-Lite registers
 ------------------
 
 The AHB-Lite slave is 32 bits wide on ``fab_clk``. Only word transfers
 (``ahb_hsize`` = 2) to word-aligned addresses in the map below are accepted.
-Any other transfer gets an ``ERROR`` response. A register that needs the core
+Any other transfer gets an ``ERROR`` response, and so does a write to a
+read-only register or a read of ``CONTROL``. A register that needs the core
 domain also gets an ``ERROR`` response until the core-ready bit is set, that is
 until the core domain's initialization walks have ended. Such an access takes
 wait states while it crosses to the core domain and back. Reserved register
@@ -381,6 +411,13 @@ bits read as zero.
      - yes
      - limit of append counter i
 
+``ERROR_INFO`` names the lowest valid slot of a stale or duplicate flit. Its
+fields other than the valid bit carry meaning only while the valid bit is set.
+``RETRY_COUNT`` counts flits with at least one valid slot. ``HIT_COUNT`` counts
+every operation that a slice executes on a cached line, replayed ones
+included, and ``MISS_COUNT`` every miss that takes a miss entry; an operation
+that joins a pending miss counts as neither.
+
 The flush busy bit is set from the cycle a flush is accepted until every slice
 has written back its dirty lines and L2 has acknowledged them. A flush leaves
 lines valid and clean. A flush started while one is busy is ignored.
@@ -403,6 +440,9 @@ drops the unit's outstanding reads, and every sender restarts each ordering
 group at sequence 0. When they rise, the top returns its 8 ingress credits (one
 a cycle) and the adapter returns its egress credits. Counter values and limits
 are cleared by the walk, so AHB software sets the limits again.
+
+A core reset drops held flits without an answer and clears ``ERROR_INFO``
+and the four counts.
 
 A fabric reset alone resets the AHB slave and the fabric half of each crossing.
 A core-domain access that was half done is dropped, and core state is kept.

@@ -58,6 +58,8 @@ REG_ERROR_COUNT = 0x01C
 REG_COUNTER = 0x100
 REG_LIMIT = 0x200
 ID_VALUE = 0x41415501
+READ_ONLY_REGISTERS = (REG_ID, REG_STATUS, REG_ERROR_INFO, REG_HIT_COUNT, REG_MISS_COUNT,
+                       REG_RETRY_COUNT, REG_ERROR_COUNT)
 
 # Error capture reasons
 REASON_STALE = 0
@@ -421,7 +423,7 @@ class AauModel:
         if offset == REG_STATUS:
             return "OKAY", 1 | (self.error_info & 1) << 2
         if offset == REG_CONTROL:
-            return "OKAY", 0
+            return "ERROR", None
         if offset == REG_ERROR_INFO:
             return "OKAY", self.error_info
         if offset in (REG_HIT_COUNT, REG_MISS_COUNT):
@@ -439,6 +441,8 @@ class AauModel:
         if not self._register_exists(offset, size):
             return "ERROR"
         data &= MASK32
+        if offset in READ_ONLY_REGISTERS:
+            return "ERROR"
         if offset == REG_CONTROL:
             if data & 1:
                 self.dirty.clear()

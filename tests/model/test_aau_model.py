@@ -457,3 +457,11 @@ def test_cases_up_to_date():
                          capture_output=True, text=True)
     print(run.stdout)
     assert run.returncode == 0, run.stdout + run.stderr
+
+
+def test_register_direction():
+    unit = model.AauModel()
+    assert unit.ahb_write(model.REG_STATUS, 1) == "ERROR"
+    assert unit.ahb_write(model.REG_ERROR_COUNT, 1) == "ERROR"
+    assert unit.ahb_read(model.REG_CONTROL)[0] == "ERROR"
+    assert unit.ahb_write(model.REG_CONTROL, 2) == "OKAY"
