@@ -1,0 +1,45 @@
+# aau_top sign-off configuration
+
+include = "signoff/aau_top.limits.toml"
+design = "designs/aau_top.json"
+patience = 3
+
+[files]
+synth = "build/flow/aau_top/1_synth.v"
+odb = "build/flow/aau_top/6_final.odb"
+gds = "build/flow/aau_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/aau_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/aau_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "aau_slice"
+lef = "build/flow/aau_slice/aau_slice.lef"
+gds = "build/flow/aau_slice/6_final.gds"
+lib = { slow = "build/flow/aau_slice/aau_slice_slow.lib", typical = "build/flow/aau_slice/aau_slice_typical.lib", fast = "build/flow/aau_slice/aau_slice_fast.lib" }
+
+# Scan chain ends on the north edge, in every mode
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+# Functional ports in shift mode keep a budget, so capture paths stay timed
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
