@@ -26,9 +26,11 @@ module aau_slice_result_queue
   logic        store;
   logic        unload;
 
-  // Send the oldest result while a credit is held, a new one straight through when empty
+  // Send the oldest result while a credit is held, a new one straight through
+  // when empty. A credit arriving this cycle counts at once, which keeps the
+  // credit loop to four cycles, so four credits carry one result a cycle.
   assign bypass = (count == 3'd0);
-  assign send_valid = (credits != 3'd0) && (push_valid || !bypass);
+  assign send_valid = (credits != 3'd0 || credit_return) && (push_valid || !bypass);
   assign send_value = bypass ? push_value : values[read_pointer];
   assign send_tag = bypass ? push_tag : tags[read_pointer];
   assign store = push_valid && !(bypass && send_valid);
