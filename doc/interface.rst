@@ -185,8 +185,8 @@ Egress flits
 
 An egress flit holds up to five 96-bit results. Result k lies in bits
 ``[96k+95:96k]`` and the 32-bit egress header in ``[511:480]``. Header bits
-``[4:0]`` are the valid bits of results 0 to 4, filled from result 0 upwards,
-and header bits ``[31:5]`` are zero. An invalid result slot is all zero.
+``[4:0]`` are the valid bits of results 0 to 4, and header bits ``[31:5]``
+are zero. Any result slot may be empty, and an empty slot is all zero.
 The packer sends a flit whenever it holds a result and a credit, without
 waiting to fill it. It takes up to one result from each slice and up to four
 of the top's own, five in all, and rotates its priority among these five
@@ -260,7 +260,11 @@ refused for want of resources) a malformed slot gets the same answer as the
 other slots. In an early flit that is held, a malformed slot is answered with
 ``ERROR`` at once and takes no held entry.
 
-An early flit with no valid slot sets its arrival bit like any other early flit.
+An ordered flit with no valid slot has nothing to answer, so it is never
+answered. Send one only in order: it is then dispatched with nothing in it
+and takes its sequence number. An empty early flit is held like any other
+early flit if a hold slot is free, and is dropped otherwise, and an empty
+flit beyond the window or stale is dropped.
 
 The ordered flit's own operations are applied before the flits that it
 releases. A hold slot is free again once its release token is queued, and a

@@ -1,0 +1,631 @@
+// Append unit
+
+module aau_append
+  import aau_top_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      reset_n,
+  input  logic                      scan_en,
+  input  logic                      walk_active,
+  input  logic [6:0]                walk_address,
+  input  logic                      item_write,
+  input  append_lane_t [3:0]        item_lanes,
+  input  logic                      item_push,
+  output logic                      unit_ready,
+  input  logic                      park_write,
+  input  logic [3:0]                park_mask,
+  input  append_lane_t [3:0]        park_lanes,
+  input  logic [3:0]                park_hold_slot,
+  input  logic                      park_commit,
+  output logic [3:0]                park_free,
+  input  logic [HoldSlots-1:0]      group_match,
+  output logic                      group_parked,
+  input  logic                      release_commit,
+  input  logic [HoldSlots-1:0]      freed,
+  input  logic [HoldSlots-1:0][3:0] release_position,
+  input  logic                      access_valid,
+  input  logic                      access_write,
+  input  logic                      access_limit,
+  input  logic [5:0]                access_index,
+  input  logic [31:0]               access_wdata,
+  output logic                      access_done,
+  output logic [31:0]               access_rdata,
+  output logic [3:0]                result_push,
+  output logic [3:0][95:0]          result_data,
+  input  logic [3:0]                result_free,
+  output logic                      ram_read_enable,
+  output logic [5:0]                ram_read_address,
+  input  logic [63:0]               ram_read_data,
+  output logic                      ram_write_enable,
+  output logic [5:0]                ram_write_address,
+  output logic [63:0]               ram_write_data
+);
+
+  // Item queue
+  append_lane_t [3:0]        item [ItemEntries];
+  logic [ItemEntries-1:0]    item_load;
+  logic [ItemEntries-1:0]    item_clk;
+  logic                      item_write_pointer;
+  logic                      item_read_pointer;
+  logic [1:0]                item_count;
+  logic                      release_pending;
+
+  // Issue stage
+  append_lane_t [3:0]        item_head;
+  logic [3:0]                issued;
+  logic                      results_issued;
+  logic [3:0]                append_left;
+  logic [3:0]                results_left;
+  logic [1:0]                first_left;
+  logic [5:0]                first_counter;
+  logic [3:0]                same_counter [Slots];
+  logic [3:0]                counter_match;
+  append_lane_t              issue_lane;
+  logic [3:0]                group;
+  logic                      item_last;
+  logic                      held_valid;
+  append_lane_t              held_lane;
+  logic [1:0]                held_slot;
+  logic                      held_take;
+  logic                      access_pending;
+  logic                      access_pending_write;
+  logic                      access_pending_limit;
+  logic [5:0]                access_pending_index;
+  logic [31:0]               access_pending_wdata;
+  logic                      issue_access;
+  logic                      issue_item;
+  logic                      issue_held;
+  logic                      issue;
+  append_lane_t [3:0]        issue_lanes;
+  logic [5:0]                issue_counter;
+  logic [3:0][31:0]          issue_increment;
+  logic [33:0]               issue_sum;
+  logic [33:0]               item_sum;
+  logic [1:0][32:0]          issue_pair;
+
+  // Read stage
+  logic                      read_valid;
+  logic                      read_access;
+  logic                      read_write;
+  logic                      read_limit;
+  logic [5:0]                read_counter;
+  append_lane_t [3:0]        read_lanes;
+  logic [63:0]               read_entry;
+  logic                      read_first;
+  logic [63:0]               read_kept;
+  logic [3:0]                read_mask;
+  logic [2:0][31:0]          read_increment;
+  logic [33:0]               read_sum;
+  logic [3:0][31:0]          read_prefix;
+  logic [31:0]               prefix_two;
+  logic [35:0]               sum_behind;
+  logic                      read_several;
+  logic                      read_behind;
+  logic                      fit_behind;
+  logic                      fit_fresh;
+  logic                      read_sure;
+  logic                      read_ready;
+  logic                      read_move;
+
+  // Update stage
+  logic                      update_valid;
+  logic                      update_access;
+  logic                      update_write;
+  logic                      update_limit;
+  logic [5:0]                update_counter;
+  append_lane_t [3:0]        update_lanes;
+  logic [31:0]               update_value;
+  logic [31:0]               update_limit_value;
+  logic [33:0]               update_sum;
+  logic [3:0][31:0]          update_prefix;
+  logic [3:0]                update_remaining;
+  logic [3:0]                update_results;
+  logic                      update_fast;
+  logic                      update_sure;
+  logic [31:0]               value_in;
+  logic [31:0]               limit_in;
+  logic [1:0]                first_remaining;
+  logic [1:0]                read_first_lane;
+  logic [3:0]                later_remaining;
+  logic [1:0]                later_lane;
+  logic [3:0]                first_mask;
+  logic [31:0]               first_increment;
+  logic                      fast_fit;
+  logic                      slow_fit;
+  logic                      use_fast;
+  logic [3:0]                processed;
+  logic [3:0]                remaining_next;
+  logic [31:0]               value_next;
+  logic [31:0]               value_all;
+  logic [31:0]               value_one;
+  logic [31:0]               value_before;
+  logic [63:0]               entry_next;
+  logic                      update_finish;
+  logic                      update_single;
+  logic                      update_one_cycle;
+  logic                      update_fire;
+  logic                      update_accept;
+  logic                      update_writes;
+  logic [3:0]                out_valid;
+  logic [3:0][1:0]           out_status;
+  logic [3:0][31:0]          out_value;
+  logic [2:0]                out_count;
+
+  // Gated clocks of the stage registers
+  logic                      read_clk;
+  logic                      update_clk;
+  logic                      last_clk;
+  logic                      result_clk;
+  logic                      result_load;
+
+  // Last write, kept to bypass the macro
+  logic                      last_valid;
+  logic [5:0]                last_counter;
+  logic [63:0]               last_entry;
+
+  // Result stage
+  logic                      result_valid;
+  logic [3:0]                result_lane_valid;
+  logic [3:0][1:0]           result_status;
+  logic [3:0][11:0]          result_tag;
+  logic [3:0][31:0]          result_value;
+  logic [2:0]                result_count;
+  logic                      result_send;
+  logic                      result_ok;
+
+  // Queue the head's results. The entry is written ahead of the decision and
+  // made valid by the push.
+  for (genvar index = 0; index < ItemEntries; index++) begin : g_item
+    assign item_load[index] = item_write && item_count != 2'(ItemEntries) && item_write_pointer == 1'(index);
+
+    aau_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (item_load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (item_clk[index])
+    );
+
+    append_lane_t [3:0] lanes_reg;
+
+    always_ff @(posedge item_clk[index]) begin
+      lanes_reg <= item_lanes;
+    end
+
+    assign item[index] = lanes_reg;
+  end
+
+  assign unit_ready = item_count != 2'(ItemEntries) && !release_pending;
+
+  // Park early appends until their release
+  aau_append_held u_held (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .scan_en          (scan_en),
+    .park_write       (park_write),
+    .park_mask        (park_mask),
+    .park_lanes       (park_lanes),
+    .park_hold_slot   (park_hold_slot),
+    .park_commit      (park_commit),
+    .free_count       (park_free),
+    .group_match      (group_match),
+    .group_parked     (group_parked),
+    .release_commit   (release_commit),
+    .freed            (freed),
+    .release_position (release_position),
+    .release_pending  (release_pending),
+    .out_valid        (held_valid),
+    .out_lane         (held_lane),
+    .out_slot         (held_slot),
+    .out_take         (held_take)
+  );
+
+  // Split the head item into groups, one counter each, lowest slot first.
+  // Results that need no counter go with the first group.
+  assign item_head = item[item_read_pointer];
+
+  always_comb begin
+    for (int lane = 0; lane < Slots; lane++) begin
+      append_left[lane] = item_head[lane].valid && item_head[lane].append && !issued[lane];
+      results_left[lane] = item_head[lane].valid && !item_head[lane].append && !results_issued;
+      for (int other = 0; other < Slots; other++) begin
+        counter_match[other] = item_head[lane].counter == item_head[other].counter;
+      end
+      same_counter[lane] = counter_match;
+    end
+    first_left = '0;
+    for (int lane = Slots - 1; lane >= 0; lane--) begin
+      if (append_left[lane]) begin
+        first_left = 2'(lane);
+      end
+    end
+    first_counter = item_head[first_left].counter;
+    group = append_left & same_counter[first_left];
+    item_last = (append_left & ~group) == 4'd0;
+  end
+
+  // Issue one group, register access or released append a cycle. Register
+  // access goes first and released appends wait until the queue is empty.
+  assign issue_access = access_pending && !walk_active;
+  assign issue_item = !issue_access && item_count != 2'd0;
+  assign issue_held = !issue_access && item_count == 2'd0 && held_valid;
+  assign issue = read_ready && (issue_access || issue_item || issue_held);
+  assign held_take = issue && issue_held;
+
+  always_comb begin
+    issue_lanes = '0;
+    issue_lane = '0;
+    issue_counter = first_counter;
+    if (issue_access) begin
+      issue_lane.increment = access_pending_wdata;
+      issue_lanes[0] = issue_lane;
+      issue_counter = access_pending_index;
+    end else if (issue_item) begin
+      for (int lane = 0; lane < Slots; lane++) begin
+        issue_lane = item_head[lane];
+        issue_lane.valid = group[lane] || results_left[lane];
+        issue_lanes[lane] = issue_lane;
+      end
+    end else begin
+      issue_lanes[held_slot] = held_lane;
+      issue_counter = held_lane.counter;
+    end
+  end
+
+  // Sum the group's increments here, so that the read stage can compare the
+  // sum against the counter straight from the macro. The sum is taken from the
+  // queue head, since a released append adds a single increment.
+  always_comb begin
+    for (int lane = 0; lane < Slots; lane++) begin
+      issue_increment[lane] = group[lane] ? item_head[lane].increment : 32'd0;
+    end
+    issue_pair[0] = 33'(prefix_add({8'd0, issue_increment[0]}, {8'd0, issue_increment[1]}, 1'b0));
+    issue_pair[1] = 33'(prefix_add({8'd0, issue_increment[2]}, {8'd0, issue_increment[3]}, 1'b0));
+    item_sum = 34'(prefix_add({7'd0, issue_pair[0]}, {7'd0, issue_pair[1]}, 1'b0));
+  end
+
+  assign issue_sum = issue_item ? item_sum : issue_held ? {2'd0, held_lane.increment} : 34'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      item_write_pointer <= 1'b0;
+      item_read_pointer <= 1'b0;
+      item_count <= '0;
+      issued <= '0;
+      results_issued <= 1'b0;
+    end else begin
+      item_write_pointer <= item_write_pointer ^ item_push;
+      if (issue && issue_item && item_last) begin
+        item_read_pointer <= !item_read_pointer;
+        issued <= '0;
+        results_issued <= 1'b0;
+      end else if (issue && issue_item) begin
+        issued <= issued | group;
+        results_issued <= 1'b1;
+      end
+      item_count <= item_count + {1'b0, item_push} - {1'b0, issue && issue_item && item_last};
+    end
+  end
+
+  // Hold a register access until it issues
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      access_pending <= 1'b0;
+    end else if (access_valid) begin
+      access_pending <= 1'b1;
+    end else if (issue && issue_access) begin
+      access_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      access_pending_write <= access_write;
+      access_pending_limit <= access_limit;
+      access_pending_index <= access_index;
+      access_pending_wdata <= access_wdata;
+    end
+  end
+
+  // Read the counter on the issue edge
+  assign ram_read_enable = issue && (issue_access || issue_item && |group || issue_held);
+  assign ram_read_address = issue_counter;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_valid <= 1'b0;
+    end else if (read_ready) begin
+      read_valid <= issue;
+    end
+  end
+
+  // Gate the wide stage registers, whose loads depend on registers alone
+  aau_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_access <= issue_access;
+    read_write <= access_pending_write;
+    read_limit <= access_pending_limit;
+    read_counter <= issue_counter;
+    read_lanes <= issue_lanes;
+    read_sum <= issue_sum;
+  end
+
+  // Take the last write instead of the macro when it was to this counter,
+  // which also covers a write on the read edge. A group that waits here keeps
+  // its entry, since a later write to another counter hides the last one to
+  // its own.
+  assign read_entry = last_valid && last_counter == read_counter ? last_entry : read_first ? ram_read_data : read_kept;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_first <= 1'b0;
+    end else begin
+      read_first <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_kept <= read_entry;
+  end
+
+  // Sum each lane's part of the group before it
+  always_comb begin
+    for (int lane = 0; lane < Slots; lane++) begin
+      read_mask[lane] = !read_access && read_lanes[lane].valid && read_lanes[lane].append;
+    end
+    for (int lane = 0; lane < Slots - 1; lane++) begin
+      read_increment[lane] = read_mask[lane] ? read_lanes[lane].increment : 32'd0;
+    end
+    prefix_two = 32'(prefix_add({8'd0, read_increment[0]}, {8'd0, read_increment[1]}, 1'b0));
+    read_prefix[0] = '0;
+    read_prefix[1] = read_increment[0];
+    read_prefix[2] = prefix_two;
+    read_prefix[3] = 32'(prefix_add({8'd0, prefix_two}, {8'd0, read_increment[2]}, 1'b0));
+    read_several = (read_mask & (read_mask - 4'd1)) != 4'd0;
+  end
+
+  // Predict whether the group fits whole, so that the update stage can take
+  // the next group on the same edge. Behind an update of the same counter the
+  // bound is that update's value plus its whole group.
+  assign read_behind = update_valid && update_counter == read_counter && (update_remaining != 4'd0 || update_access && update_write);
+  assign sum_behind = 36'(prefix_add({6'd0, update_sum}, {6'd0, read_sum}, 1'b0));
+  assign fit_behind = !update_access && fits_limit({4'd0, value_in}, sum_behind, limit_in);
+  assign fit_fresh = fits_limit({4'd0, read_entry[31:0]}, {2'd0, read_sum}, read_entry[63:32]);
+  assign read_sure = read_several && (read_behind ? fit_behind : fit_fresh);
+
+  // Move a group to the update stage only when that stage finishes its own
+  // group in this cycle for certain, which depends on registers alone
+  assign read_ready = !read_valid || update_accept;
+  assign read_move = read_valid && update_accept;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      update_valid <= 1'b0;
+    end else if (read_move) begin
+      update_valid <= 1'b1;
+    end else if (update_fire && update_finish) begin
+      update_valid <= 1'b0;
+    end
+  end
+
+  aau_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (read_move),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    update_access <= read_access;
+    update_write <= read_write;
+    update_limit <= read_limit;
+    update_counter <= read_counter;
+    update_lanes <= read_lanes;
+    update_sum <= read_sum;
+    update_prefix <= read_prefix;
+    update_sure <= read_sure;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_move) begin
+      update_remaining <= read_mask;
+      update_fast <= 1'b1;
+      for (int lane = 0; lane < Slots; lane++) begin
+        update_results[lane] <= !read_access && read_lanes[lane].valid && !read_lanes[lane].append;
+      end
+    end else if (update_fire) begin
+      update_remaining <= remaining_next;
+      update_fast <= 1'b0;
+      update_results <= '0;
+    end
+  end
+
+  // Keep the counter of this stage current. A group that follows an update of
+  // its own counter takes the new entry as it moves in, and a group that takes
+  // several cycles takes each of its own writes, so that the stage always
+  // starts from registers.
+  always_ff @(posedge clk) begin
+    if (read_move) begin
+      if (update_writes && update_counter == read_counter) begin
+        update_value <= entry_next[31:0];
+        update_limit_value <= entry_next[63:32];
+      end else begin
+        update_value <= read_entry[31:0];
+        update_limit_value <= read_entry[63:32];
+      end
+    end else if (update_writes) begin
+      update_value <= entry_next[31:0];
+      update_limit_value <= entry_next[63:32];
+    end
+  end
+
+  assign value_in = update_value;
+  assign limit_in = update_limit_value;
+
+  // Apply the whole group when it fits, otherwise its first slot alone. The
+  // first slot's increment is kept in a register, chosen as the group moves
+  // in and again after each slot taken alone.
+  always_comb begin
+    first_remaining = '0;
+    for (int lane = Slots - 1; lane >= 0; lane--) begin
+      if (update_remaining[lane]) begin
+        first_remaining = 2'(lane);
+      end
+    end
+    first_mask = update_remaining & (4'd1 << first_remaining);
+    read_first_lane = '0;
+    for (int lane = Slots - 1; lane >= 0; lane--) begin
+      if (read_mask[lane]) begin
+        read_first_lane = 2'(lane);
+      end
+    end
+    later_remaining = update_remaining & ~first_mask;
+    later_lane = '0;
+    for (int lane = Slots - 1; lane >= 0; lane--) begin
+      if (later_remaining[lane]) begin
+        later_lane = 2'(lane);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_move) begin
+      first_increment <= read_lanes[read_first_lane].increment;
+    end else if (update_fire) begin
+      first_increment <= update_lanes[later_lane].increment;
+    end
+  end
+
+  assign fast_fit = fits_limit({4'd0, value_in}, {2'd0, update_sum}, limit_in);
+  assign slow_fit = fits_limit({4'd0, value_in}, {4'd0, first_increment}, limit_in);
+  assign use_fast = update_fast && fast_fit;
+  assign processed = use_fast ? update_remaining : first_mask;
+  assign remaining_next = update_remaining & ~processed;
+  assign value_all = 32'(prefix_add({8'd0, value_in}, {6'd0, update_sum}, 1'b0));
+  assign value_one = 32'(prefix_add({8'd0, value_in}, {8'd0, first_increment}, 1'b0));
+  assign value_next = use_fast ? value_all : slow_fit ? value_one : value_in;
+
+  always_comb begin
+    entry_next = {limit_in, value_next};
+    if (update_access) begin
+      entry_next = update_limit ? {update_lanes[0].increment, value_in} : {limit_in, update_lanes[0].increment};
+    end
+  end
+
+  always_comb begin
+    out_count = '0;
+    for (int lane = 0; lane < Slots; lane++) begin
+      out_valid[lane] = processed[lane] || update_results[lane];
+      out_count = out_count + {2'b00, out_valid[lane]};
+      out_status[lane] = update_results[lane] ? update_lanes[lane].status : use_fast || slow_fit ? StatusOk : StatusLimit;
+      value_before = 32'(prefix_add({8'd0, value_in}, {8'd0, update_prefix[lane]}, 1'b0));
+      out_value[lane] = update_results[lane] ? 32'd0 : use_fast ? value_before : value_in;
+    end
+  end
+
+  // Finish and hand over. A group that can take more cycles holds the stage
+  // before it, so that nothing there waits on the fit compare.
+  assign update_finish = update_access || remaining_next == 4'd0;
+  assign update_single = (update_remaining & (update_remaining - 4'd1)) == 4'd0;
+  assign update_one_cycle = update_access || update_single || (update_fast && update_sure);
+  assign result_ok = !result_valid || result_send;
+  assign update_fire = update_valid && (update_access || result_ok);
+  assign update_accept = !update_valid || (update_one_cycle && (update_access || result_ok));
+  assign update_writes = update_fire && (update_access ? update_write : update_remaining != 4'd0);
+
+  // Write the counter, or reset it during the walk
+  assign ram_write_enable = walk_active ? !walk_address[6] : update_writes;
+  assign ram_write_address = walk_active ? walk_address[5:0] : update_counter;
+  assign ram_write_data = walk_active ? CounterReset : entry_next;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_valid <= 1'b0;
+    end else if (update_writes) begin
+      last_valid <= 1'b1;
+    end
+  end
+
+  aau_clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (update_writes),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_counter <= update_counter;
+    last_entry <= entry_next;
+  end
+
+  // Answer a register access
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      access_done <= 1'b0;
+    end else begin
+      access_done <= update_fire && update_access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_fire && update_access) begin
+      access_rdata <= update_limit ? limit_in : value_in;
+    end
+  end
+
+  // Hold results until the result queue has room for all of them
+  assign result_send = result_valid && {1'b0, result_count} <= result_free;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      result_valid <= 1'b0;
+    end else if (update_fire && !update_access && out_valid != 4'd0) begin
+      result_valid <= 1'b1;
+    end else if (result_send) begin
+      result_valid <= 1'b0;
+    end
+  end
+
+  assign result_load = update_fire && !update_access;
+
+  aau_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_lane_valid <= out_valid;
+    result_count <= out_count;
+    for (int lane = 0; lane < Slots; lane++) begin
+      result_status[lane] <= out_status[lane];
+      result_tag[lane] <= update_lanes[lane].tag;
+      result_value[lane] <= out_value[lane];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < Slots; lane++) begin
+      result_push[lane] = result_send && result_lane_valid[lane];
+      result_data[lane] = {18'd0, result_status[lane], result_tag[lane], 32'd0, result_value[lane]};
+    end
+  end
+
+  // Check the queue, the prediction and the hand-over
+  always @(posedge clk) begin
+    if (reset_n) begin
+      item_check: assert (!item_push || unit_ready);
+      sure_check: assert (!(update_valid && update_fast && update_sure && !update_access) || fast_fit);
+      accept_check: assert (!(update_valid && update_accept) || (update_fire && update_finish));
+      result_check: assert (!(update_fire && !update_access && out_valid != 4'd0) || result_ok);
+      walk_check: assert (!walk_active || !update_writes);
+    end
+  end
+
+endmodule

@@ -1,0 +1,365 @@
+// Order table and hold slots
+
+module aau_order
+  import aau_top_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           reset_n,
+  input  logic                           scan_en,
+  input  logic                           walk_active,
+  input  logic [6:0]                     walk_address,
+  input  logic                           next_valid,
+  input  logic                           next_ordered,
+  input  logic [7:0]                     next_group,
+  input  logic                           advance,
+  input  logic                           head_valid,
+  input  logic                           head_ordered,
+  input  logic [7:0]                     head_group,
+  input  logic [11:0]                    head_seq,
+  output logic                           in_order,
+  output logic                           in_window,
+  output logic                           seen,
+  output logic                           early,
+  output logic                           duplicate,
+  output logic                           beyond,
+  output logic                           stale,
+  output logic                           releases,
+  output logic                           hold_free,
+  output logic [3:0]                     hold_slot,
+  input  logic                           commit_in_order,
+  input  logic                           commit_early,
+  output logic [HoldSlots-1:0]           group_match,
+  output logic [HoldSlots-1:0]           freed,
+  output logic [HoldSlots-1:0][3:0]      release_position,
+  output logic [63:0]                    token_list,
+  output logic [4:0]                     token_count,
+  output logic [1:0]                     ram_read_enable,
+  output logic [6:0]                     ram_read_address,
+  input  logic [1:0][63:0]               ram_read_data,
+  output logic [1:0]                     ram_write_enable,
+  output logic [6:0]                     ram_write_address,
+  output logic [63:0]                    ram_write_data
+);
+
+  logic                          head_first;
+  logic                          last_valid;
+  logic                          last_fresh;
+  logic [7:0]                    last_group;
+  logic [43:0]                   last_entry;
+  logic                          prior_valid;
+  logic [7:0]                    prior_group;
+  logic [43:0]                   prior_entry;
+  logic                          last_clk;
+  logic                          take_last;
+  logic                          take_prior;
+  logic [11:0]                   seq_less_one;
+  logic [6:0]                    high_less_one;
+  logic [4:0]                    low_distance;
+  logic                          low_borrow;
+  logic                          next_last;
+  logic                          next_prior;
+  logic [1:0]                    take_ram;
+  logic                          take_held;
+  logic [43:0]                   entry_fresh;
+  logic [43:0]                   entry_held;
+  logic [43:0]                   entry;
+  logic [11:0]                   expected;
+  logic [31:0]                   arrived;
+  logic [11:0]                   distance_less_one;
+  logic [15:0]                   run_mask;
+  logic [16:0]                   run_end;
+  logic [11:0]                   base;
+  logic [4:0]                    low_candidate [17];
+  logic [7:0]                    high_next;
+  logic [3:0]                    low_sum;
+  logic                          low_carry;
+  logic [11:0]                   expected_in_order;
+  logic [31:0]                   arrived_in_order;
+  logic [31:0]                   early_bit;
+  logic [31:0]                   arrived_early;
+  logic [43:0]                   entry_next;
+  logic                          entry_write;
+  logic [4:0]                    decision;
+  logic [HoldSlots-1:0]          slot_valid;
+  logic [HoldSlots-1:0][7:0]     slot_group;
+  logic [HoldSlots-1:0][11:0]    slot_seq;
+  logic [HoldSlots-1:0]          slot_load;
+  logic [HoldSlots-1:0]          slot_clk;
+  logic [HoldSlots-1:0]          lowest_free;
+  logic [4:0]                    offset [HoldSlots];
+
+  // Read the next flit's group every cycle, one macro for each value of the
+  // group's low bit. The data is used in the head's first cycle and then kept.
+  assign ram_read_address = next_group[7:1];
+  assign ram_read_enable[0] = next_valid && next_ordered && !next_group[0];
+  assign ram_read_enable[1] = next_valid && next_ordered && next_group[0];
+
+  // Pick the entry. The macro is written a cycle after the decision, from the
+  // last-write register, and a group written on the edge that read it gets
+  // unknown macro data. The last two writes therefore bypass the macro, the
+  // newer first. The source is chosen on the edge that loads the head and
+  // kept in one-hot registers, so that only the data comes late. A head that
+  // waits uses the entry kept from its first cycle.
+  always_comb begin
+    if (entry_write) begin
+      next_last = head_group == next_group;
+      next_prior = last_valid && last_group == next_group;
+    end else begin
+      next_last = last_valid && last_group == next_group;
+      next_prior = prior_valid && prior_group == next_group;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_first <= 1'b0;
+      take_last <= 1'b0;
+      take_prior <= 1'b0;
+      take_ram <= '0;
+      take_held <= 1'b0;
+    end else if (advance) begin
+      head_first <= next_valid;
+      take_last <= next_last;
+      take_prior <= !next_last && next_prior;
+      take_ram[0] <= !next_last && !next_prior && !next_group[0];
+      take_ram[1] <= !next_last && !next_prior && next_group[0];
+      take_held <= 1'b0;
+    end else begin
+      head_first <= 1'b0;
+      take_last <= 1'b0;
+      take_prior <= 1'b0;
+      take_ram <= '0;
+      take_held <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    entry_fresh = '0;
+    if (take_last) begin
+      entry_fresh = entry_fresh | last_entry;
+    end
+    if (take_prior) begin
+      entry_fresh = entry_fresh | prior_entry;
+    end
+    if (take_ram[0]) begin
+      entry_fresh = entry_fresh | ram_read_data[0][43:0];
+    end
+    if (take_ram[1]) begin
+      entry_fresh = entry_fresh | ram_read_data[1][43:0];
+    end
+  end
+
+  assign entry = take_held ? entry_held : entry_fresh;
+
+  always_ff @(posedge clk) begin
+    if (head_first) begin
+      entry_held <= entry_fresh;
+    end
+  end
+
+  assign expected = entry[11:0];
+  assign arrived = entry[43:12];
+
+  // Classify the sequence number against E and the arrival map. The window
+  // test compares E with the head's number less one, both halves of which are
+  // ready before the entry, so that no full subtract lies on the commit path.
+  assign seq_less_one = head_seq - 12'd1;
+  assign high_less_one = seq_less_one[11:5] - 7'd1;
+  assign {low_borrow, low_distance} = {1'b0, seq_less_one[4:0]} - {1'b0, expected[4:0]};
+  assign in_order = head_seq == expected;
+  assign in_window = low_borrow ? expected[11:5] == high_less_one : expected[11:5] == seq_less_one[11:5];
+  assign seen = arrived[low_distance];
+  assign early = in_window && !seen;
+  assign duplicate = in_window && seen;
+  assign distance_less_one = seq_less_one - expected;
+  assign stale = !in_order && distance_less_one >= 12'd2047;
+  assign beyond = !in_order && !in_window && !stale;
+  assign releases = in_order && arrived[0];
+
+  // Find the run of arrived numbers after E. Every set bit holds a hold slot,
+  // so the run is at most 16 long.
+  for (genvar index = 0; index < 16; index++) begin : g_run
+    assign run_mask[index] = &arrived[index:0];
+  end
+
+  always_comb begin
+    run_end[0] = !arrived[0];
+    for (int index = 1; index < 16; index++) begin
+      run_end[index] = run_mask[index - 1] && !arrived[index];
+    end
+    run_end[16] = run_mask[15];
+  end
+
+  // Precompute E after an in-order arrival for every run length. The head's
+  // number equals E then, so only the run end is late.
+  assign base = head_seq + 12'd1;
+  assign high_next = base[11:4] + 8'd1;
+
+  always_comb begin
+    for (int length = 0; length <= 16; length++) begin
+      low_candidate[length] = {1'b0, base[3:0]} + 5'(length);
+    end
+  end
+
+  always_comb begin
+    low_sum = '0;
+    low_carry = 1'b0;
+    for (int length = 0; length <= 16; length++) begin
+      low_sum = low_sum | (run_end[length] ? low_candidate[length][3:0] : 4'd0);
+      low_carry = low_carry | (run_end[length] && low_candidate[length][4]);
+    end
+  end
+
+  assign expected_in_order = {low_carry ? high_next : base[11:4], low_sum};
+
+  // Shift the map past the run and E itself, selecting by the one-hot run end
+  always_comb begin
+    arrived_in_order = '0;
+    for (int length = 0; length <= 16; length++) begin
+      arrived_in_order = arrived_in_order | (run_end[length] ? 32'(arrived >> (length + 1)) : 32'd0);
+    end
+  end
+
+  // Mark an early arrival
+  always_comb begin
+    early_bit = '0;
+    early_bit[low_distance] = 1'b1;
+  end
+
+  assign arrived_early = arrived | early_bit;
+
+  // Keep the new entry and the one before it, and write the newer one into
+  // its macro on the next edge, or clear the macros during the walk
+  assign entry_write = commit_in_order || commit_early;
+  assign entry_next = commit_in_order ? {arrived_in_order, expected_in_order} : {arrived_early, expected};
+
+  aau_clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (entry_write),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_group <= head_group;
+    last_entry <= entry_next;
+    prior_group <= last_group;
+    prior_entry <= last_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_valid <= 1'b0;
+      last_fresh <= 1'b0;
+      prior_valid <= 1'b0;
+    end else begin
+      last_fresh <= entry_write;
+      if (entry_write) begin
+        last_valid <= 1'b1;
+        prior_valid <= last_valid;
+      end
+    end
+  end
+
+  assign ram_write_address = walk_active ? walk_address : last_group[7:1];
+  assign ram_write_data = walk_active ? 64'd0 : {20'd0, last_entry};
+  assign ram_write_enable[0] = walk_active || (last_fresh && !last_group[0]);
+  assign ram_write_enable[1] = walk_active || (last_fresh && last_group[0]);
+
+  // Offer the lowest free hold slot
+  always_comb begin
+    lowest_free = '0;
+    hold_slot = '0;
+    for (int index = HoldSlots - 1; index >= 0; index--) begin
+      if (!slot_valid[index]) begin
+        lowest_free = '0;
+        lowest_free[index] = 1'b1;
+        hold_slot = 4'(index);
+      end
+    end
+  end
+
+  assign hold_free = !(&slot_valid);
+
+  // Write the head's group and number into the offered slot ahead of the
+  // decision. The slot is free, so the write is harmless when it is not taken.
+  for (genvar index = 0; index < HoldSlots; index++) begin : g_slot
+    assign slot_load[index] = head_valid && head_ordered && lowest_free[index];
+
+    aau_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[index])
+    );
+
+    logic [7:0]  group_reg;
+    logic [11:0] seq_reg;
+
+    always_ff @(posedge slot_clk[index]) begin
+      group_reg <= head_group;
+      seq_reg <= head_seq;
+    end
+
+    assign slot_group[index] = group_reg;
+    assign slot_seq[index] = seq_reg;
+  end
+
+  // Find the slots this head frees: those of its group that lie in the run
+  always_comb begin
+    for (int index = 0; index < HoldSlots; index++) begin
+      group_match[index] = slot_valid[index] && slot_group[index] == head_group;
+      offset[index] = 5'(slot_seq[index] + ~head_seq);
+      release_position[index] = offset[index][3:0];
+      freed[index] = releases && group_match[index] && !offset[index][4] && run_mask[offset[index][3:0]];
+    end
+  end
+
+  // List the freed slots in sequence order
+  always_comb begin
+    token_list = '0;
+    for (int index = 0; index < HoldSlots; index++) begin
+      for (int position = 0; position < 16; position++) begin
+        if (freed[index] && offset[index][3:0] == 4'(position)) begin
+          token_list[4 * position +: 4] = token_list[4 * position +: 4] | 4'(index);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    token_count = '0;
+    for (int length = 1; length <= 16; length++) begin
+      token_count = token_count | (run_end[length] ? 5'(length) : 5'd0);
+    end
+  end
+
+  // Take a slot for an early head and free the slots of a releasing one
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_valid <= '0;
+    end else begin
+      for (int index = 0; index < HoldSlots; index++) begin
+        if (commit_early && lowest_free[index]) begin
+          slot_valid[index] <= 1'b1;
+        end else if (commit_in_order && freed[index]) begin
+          slot_valid[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Check the map against the hold slots and the decision against itself
+  assign decision = {in_order, early, duplicate, beyond, stale};
+
+  always @(posedge clk) begin
+    if (reset_n && head_valid && head_ordered) begin
+      run_check: assert (!in_order || !(&arrived[16:0]));
+      freed_check: assert (!commit_in_order || $countones(freed) == 32'(token_count));
+      case_check: assert (decision != 5'd0 && (decision & (decision - 5'd1)) == 5'd0);
+      slot_check: assert (!commit_early || hold_free);
+      write_check: assert (!(commit_in_order && commit_early));
+    end
+  end
+
+endmodule
