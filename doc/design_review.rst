@@ -9,8 +9,9 @@ carries its fix.
 
 The last two columns name the test or run that covers each case and its
 state. Testbench runs are named by their ``+test`` argument, and the Murphi
-models by their file. A status stays at planned until the covering result
-exists.
+models by their file. The status says what the last runs of commit
+``1da144b`` and later gave: passes, open (run, and not yet met) or not run.
+The runs and figures are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,7 @@ exists.
        counts the token.
      - ``ordering.m``, ``+test=ordering`` (one in-order flit frees 16 held
        flits aimed at one slice)
-     - planned
+     - passes (bench and model)
    * - DR2
      - Two operations to one absent line enter S1 one cycle apart. The
        second finds no MSHR yet, both allocate one, and the second fill
@@ -43,7 +44,7 @@ exists.
        joins the first batch.
      - ``slice_pipeline.m``, ``+test=random`` (back-to-back misses to one
        word)
-     - planned
+     - passes (bench and model)
    * - DR3
      - Dirty line P sits at index 5. A miss to line L at index 5 sends P to
        the writeback buffer, and an operation to P then hits the old line or
@@ -53,7 +54,7 @@ exists.
        batch. A miss to a line in the writeback buffer waits (see R5).
      - ``slice_pipeline.m``, ``+test=random`` (alternating conflict misses
        with writeback backpressure)
-     - planned
+     - passes (bench and model)
    * - DR4
      - An FP32 add that enters S1 in cycle t and an integer operation that
        enters S1 in t+2 both write in t+5, and the line-store macro has one
@@ -64,7 +65,7 @@ exists.
      - ``+test=forwarding`` (FP32 add, then an integer operation two cycles
        later to the same word and to another word), and the line-store
        write-port assertion in all runs
-     - planned
+     - passes
    * - DR5
      - With four ingress credits the round trip of about six cycles limits
        input to about 0.67 flit a cycle, and four operations a cycle cannot
@@ -74,7 +75,7 @@ exists.
        specification states the adapter's two-cycle turnaround.
      - ``+test=workload`` (operations per 1,000 cycles, with the adapter
        model at the stated turnaround)
-     - planned
+     - passes: 4,000
    * - DR6
      - The core domain alone is reset while flits, egress credits and L2
        reads are outstanding. Credits exceed the buffer, egress deadlocks,
@@ -86,7 +87,7 @@ exists.
        credits and outstanding reads, and senders restart all groups at 0.
      - ``+test=resets`` (core reset alone in mid-traffic, then an access in
        the first cycle after the link comes up)
-     - planned
+     - passes
    * - DR7
      - AHB writes or a flush reach the core domain during the
        initialization walk. The walk overwrites a counter limit, or the
@@ -96,7 +97,7 @@ exists.
        response until it is set.
      - ``+test=ahb`` (counter access and flush in the first cycles after
        core reset ends), and the four-state simulation after reset
-     - planned
+     - passes
    * - DR8
      - A reset of the AAU clears the feedthrough stations and drops the
        fabric's read data.
@@ -105,7 +106,7 @@ exists.
        cycles of known input make their outputs known.
      - ``+test=feedthrough`` (a stream across core and fabric resets, each
        beat checked exactly two cycles later)
-     - planned
+     - passes
    * - DR9
      - The top is mostly registers (about 10,000). Its area was
        underestimated, and a 35 µm column would sit near 63% utilization.
@@ -114,7 +115,7 @@ exists.
        is 62.2 µm wide and the outline 290.9 x 207.8 µm until RTL freeze.
      - First synthesis cell count and placed utilization of both levels
        (``runs/``)
-     - planned
+     - open: the top has 13,109 registers and 65,094 cells
    * - DR10
      - A 35 µm feedthrough band over the slices' macro half leaves no M7
        strap there. The current of the three hit-path macros (10.7 mA) flows
@@ -123,7 +124,7 @@ exists.
      - The band lies over the slices' eastern half, away from the macros,
        with a VDD and VSS M7 strap pair about every 8 µm.
      - Static IR run of the top and the IR sum of both levels (``runs/``)
-     - planned
+     - not run
    * - DR11
      - A flit of four append increments gives four results in one cycle,
        but the return crossbar took one from the append unit and dispatch
@@ -133,14 +134,14 @@ exists.
        to four append results per egress flit.
      - ``+test=random`` (flits of four increments to one counter at full
        rate)
-     - planned
+     - passes
    * - DR12
      - A duplicate of a held flit finds its bit set, takes a second hold
        slot, and is applied twice or leaks the slot.
      - minor
      - An early flit whose bit is already set is answered with ERROR.
      - ``ordering.m``, ``+test=ordering`` (a held flit sent twice)
-     - planned
+     - passes (bench and model)
    * - DR13
      - Macro inputs need 50 ps of hold at the fast corner, about two delay
        cells an input, or about 1,000 cells a slice outside the estimate.
@@ -148,7 +149,7 @@ exists.
      - Write masks tied high, and the hold cells counted in the slice's
        22,000 cells.
      - Hold slack at FF in the sign-off runs of both levels (``runs/``)
-     - planned
+     - not run
    * - DR14
      - An 8 µm strip under a narrow band holds a 544-register station at
        about 86% density.
@@ -156,7 +157,7 @@ exists.
      - Strips about 10 µm high, with each station spread along the 45 µm
        band.
      - Placed utilization of the strips in the floorplan check
-     - planned
+     - not run
 
 Five further cases were found by working the pipelines and the reset scheme
 of the plan through cycle by cycle. Their fixes are in the plan as well.

@@ -33,3 +33,8 @@ name = ["l2_*"]
 modes = ["func"]
 input_ns = [0.0, 0.570]
 output_ns = [0.0, 0.570]
+
+# Register-file model
+[[mutants.keep]]
+module = "fakeregfile_128x64"
+reason = "behavioural model of the kit's register-file macro, which the netlist holds as a hard macro; its check for an unknown write address (^waddr_in !== 1'bx) has no two-state reading, and Yosys takes the x as 0, so every write to an even-parity address would clear the whole model"

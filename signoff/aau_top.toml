@@ -43,3 +43,12 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
+
+# Register-file models
+[[mutants.keep]]
+module = "fakeregfile_128x64"
+reason = "behavioural model of the kit's register-file macro, which the netlist holds as a hard macro; its check for an unknown write address (^waddr_in !== 1'bx) has no two-state reading, and Yosys takes the x as 0, so every write to an even-parity address would clear the whole model"
+
+[[mutants.keep]]
+module = "fakeregfile_64x64"
+reason = "behavioural model of the kit's register-file macro, which the netlist holds as a hard macro; its check for an unknown write address (^waddr_in !== 1'bx) has no two-state reading, and Yosys takes the x as 0, so every write to an even-parity address would clear the whole model"

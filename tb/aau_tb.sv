@@ -247,6 +247,8 @@ module aau_tb;
   logic [31:0] error_base = 0;
   logic [31:0] hit_base = 0;
   logic [31:0] miss_base = 0;
+  longint      operations_base = 0;
+  longint      reads_base = 0;
   bit          traffic_run = 0;
   bit          traffic_stop = 0;
   int          core_resets = 0;
@@ -304,6 +306,16 @@ module aau_tb;
       else $error("slice %0d writeback changed before wb_ready", s);
     assert property (@(posedge core_clk) disable iff (!armed) !l2_link_up |-> !l2_rd_valid[s] && !l2_wb_valid[s])
       else $error("slice %0d drives L2 while l2_link_up is low", s);
+  end
+
+  // Check that each L2 read is of a line that an open slice operation addresses
+  always @(posedge core_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (armed && l2_link_up && l2_rd_valid[s] && l2_rd_ready[s]
+          && !u_scoreboard.line_wanted(l2_rd_addr[s])) begin
+        bench_error($sformatf("slice %0d reads line %09h, which no open operation addresses", s, l2_rd_addr[s]));
+      end
+    end
   end
 
   // Ingress credits after each link rise
@@ -589,9 +601,19 @@ module aau_tb;
     end while (status[1]);
   endtask
 
+  function automatic longint l2_reads();
+    return longint'(u_l2_0.reads_accepted) + longint'(u_l2_1.reads_accepted) + longint'(u_l2_2.reads_accepted)
+           + longint'(u_l2_3.reads_accepted);
+  endfunction
+
+  // Take the count baselines at rest, after the unit starts and after each core reset
   task automatic take_baseline();
     reg_read(REG_RETRY_COUNT, retry_base);
     reg_read(REG_ERROR_COUNT, error_base);
+    reg_read(REG_HIT_COUNT, hit_base);
+    reg_read(REG_MISS_COUNT, miss_base);
+    operations_base = u_scoreboard.slice_operations;
+    reads_base = l2_reads();
   endtask
 
   task automatic read_hits(output logic [31:0] hits, output logic [31:0] misses);
@@ -631,6 +653,22 @@ module aau_tb;
     end
   endtask
 
+  // Every slice operation ends in exactly one execution on a cached line, and every miss that takes a
+  // miss entry sends exactly one L2 read, so at rest both counts follow from the traffic
+  task automatic check_hit_counts();
+    logic [31:0] hits;
+    logic [31:0] misses;
+    read_hits(hits, misses);
+    if (hits - hit_base != 32'(u_scoreboard.slice_operations - operations_base)) begin
+      bench_error($sformatf("HIT_COUNT rose by %0d over %0d slice operations", hits - hit_base,
+                            u_scoreboard.slice_operations - operations_base));
+    end
+    if (misses - miss_base != 32'(l2_reads() - reads_base)) begin
+      bench_error($sformatf("MISS_COUNT rose by %0d over %0d L2 reads", misses - miss_base,
+                            l2_reads() - reads_base));
+    end
+  endtask
+
   // Drain, flush and compare memory, counters and event counts
   task automatic final_check();
     $display("[%0t] final check: drain, flush, compare", $time);
@@ -639,6 +677,7 @@ module aau_tb;
     void'(u_scoreboard.check_memory());
     check_counters();
     check_event_counts();
+    check_hit_counts();
   endtask
 
   // Resets
@@ -1762,6 +1801,36 @@ module aau_tb;
     stop_traffic();
     u_scoreboard.history_enable = 0;
     drain();
+    l2_default();
+
+    // Move the last update of a line at index 0 across the start of a flush walk, one cycle a step, then
+    // evict the line, so that a write that the walk overtakes would be lost from L2
+    $display("[%0t] ahb: flush walks meeting the last update of a line", $time);
+    for (int offset = 0; offset < 32; offset++) begin
+      logic [31:0] status;
+      int          flush_id;
+      int          line_tag;
+      line_tag = 4 + offset % 2;
+      flit = flit_of(op(OP_ADD, address_of(0, 0, line_tag), 1), op(OP_ADD, address_of(1, 0, line_tag), 1),
+                     op(OP_ADD, address_of(2, 0, line_tag), 1), op(OP_ADD, address_of(3, 0, line_tag), 1));
+      send(flit);
+      drain();
+      flush_id = u_ahb.post(1, REG_CONTROL, 32'd1);
+      cycles(offset);
+      flit = flit_of(op(OP_ADD, address_of(0, 0, line_tag, 1), 64'(offset)),
+                     op(OP_XOR, address_of(1, 0, line_tag), 64'(offset)),
+                     op(OP_ADD, address_of(2, 0, line_tag, 1), 64'(offset)),
+                     op(OP_XOR, address_of(3, 0, line_tag), 64'(offset)));
+      send(flit);
+      u_ahb.collect(flush_id, data, error, aborted);
+      if (error) begin
+        bench_error("flush command answered ERROR");
+      end
+      do begin
+        reg_read(REG_STATUS, status);
+      end while (status[1]);
+      drain();
+    end
 
     // Core registers refuse access until the walks end after a core reset
     $display("[%0t] ahb: accesses during and right after the walks", $time);
@@ -2116,8 +2185,9 @@ module aau_tb;
       end
     end
 
-    // (b) Every miss entry in use, one batch holding four lines of one index, its fill last
-    $display("[%0t] conflicts: full miss entries and a late fill", $time);
+    // (b) A stream of missing lines against the miss entries, with one batch of four lines of one index
+    // whose fill comes last
+    $display("[%0t] conflicts: a stream of misses and a late fill", $time);
     line_a = address_of(2, 20, 1);
     l2_settings[2].slow_enable = 1;
     l2_settings[2].slow_line = line_a[39:4];
@@ -2139,9 +2209,14 @@ module aau_tb;
       send(flit);
     end
     drain(6000);
-    if (u_l2_2.most_reads != MISS_ENTRIES) begin
-      bench_error($sformatf("slice 2 had at most %0d reads open, so its miss entries were never all in use",
-                            u_l2_2.most_reads));
+
+    // Check the admission rule. One entry stays free for misses found in a replay, so a stream of new
+    // missing lines keeps MISS_ENTRIES - 3 to MISS_ENTRIES - 1 reads open. The L2 model flags more than
+    // MISS_ENTRIES at any time.
+    $display("[%0t] conflicts: slice 2 had at most %0d of %0d reads open", $time, u_l2_2.most_reads, MISS_ENTRIES);
+    if (u_l2_2.most_reads < MISS_ENTRIES - 3) begin
+      bench_error($sformatf("slice 2 had at most %0d reads open under a stream of missing lines, expected %0d or more",
+                            u_l2_2.most_reads, MISS_ENTRIES - 3));
     end
     l2_settings[2].slow_enable = 0;
     l2_default();
@@ -2182,7 +2257,7 @@ module aau_tb;
     end
     drain();
 
-    // (d) Alternating conflict misses under writeback backpressure
+    // (e) Alternating conflict misses under writeback backpressure
     $display("[%0t] conflicts: alternating conflict misses", $time);
     for (int s = 0; s < 4; s++) begin
       l2_settings[s].writeback_ready_percent = 10;
@@ -2207,6 +2282,67 @@ module aau_tb;
       send(flit);
     end
     drain();
+
+    // (f) Bursts of 1 to 16 misses with dirty victims on every slice, so that each miss entry in turn takes
+    // the last victim capture of a burst
+    $display("[%0t] conflicts: bursts of misses with dirty victims", $time);
+    for (int n = 0; n < 16; n += 4) begin
+      for (int s = 0; s < 4; s++) begin
+        flit = flit_of(op(OP_ADD, address_of(s, 100 + n, 1), 64'(n + 1)),
+                       op(OP_ADD, address_of(s, 101 + n, 1), 64'(n + 2)),
+                       op(OP_ADD, address_of(s, 102 + n, 1), 64'(n + 3)),
+                       op(OP_ADD, address_of(s, 103 + n, 1, 1), 64'(n + 4)));
+        send(flit);
+      end
+    end
+    drain();
+    for (int s = 0; s < 4; s++) begin
+      l2_settings[s].fill_delay_min = 40;
+      l2_settings[s].fill_delay_max = 60;
+    end
+    for (int burst = 1; burst <= MISS_ENTRIES; burst++) begin
+      for (int i = 0; i < burst; i++) begin
+        flit = flit_of(op(OP_XOR, address_of(0, 100 + i, 2 + burst % 2), 64'(burst)),
+                       op(OP_ADD, address_of(1, 100 + i, 2 + burst % 2, 1), 64'(burst)),
+                       op(OP_XOR, address_of(2, 100 + i, 2 + burst % 2, 1), 64'(burst)),
+                       op(OP_ADD, address_of(3, 100 + i, 2 + burst % 2), 64'(burst)));
+        send(flit);
+      end
+      drain(2000);
+    end
+    l2_default();
+    for (int n = 0; n < 16; n += 4) begin
+      for (int s = 0; s < 4; s++) begin
+        flit = flit_of(op(OP_OR, address_of(s, 100 + n, 1), 0), op(OP_OR, address_of(s, 101 + n, 1), 0),
+                       op(OP_OR, address_of(s, 102 + n, 1), 0), op(OP_OR, address_of(s, 103 + n, 1, 1), 0));
+        send(flit);
+      end
+    end
+    drain();
+
+    // (g) Reservation table of each slice filled with 32 held operations and a batch parked behind a slow fill
+    $display("[%0t] conflicts: held operations and a long batch in one reservation table", $time);
+    for (int s = 0; s < 4; s++) begin
+      settle();
+      line_a = address_of(s, 40, 5);
+      l2_settings[s].slow_enable = 1;
+      l2_settings[s].slow_line = line_a[39:4];
+      l2_settings[s].slow_delay = 400;
+      for (int q = 1; q <= HOLD_SLOTS; q++) begin
+        flit = flit_of(op(OP_ADD, address_of(s, 41 + q % 4, 5), 64'(q)),
+                       op(OP_XOR, address_of(s, 45, 5 + q % 2, 1), 64'(q)));
+        send_at(flit, 70 + s, q);
+      end
+      for (int n = 0; n < 18; n++) begin
+        flit = flit_of(op(OP_ADD, line_a, 64'(n)), op(OP_ADD, line_a + 40'd8, 64'(n)),
+                       op(OP_XOR, line_a, 64'(n << 4)), op(OP_FADD, line_a + 40'd12, 64'h3F800000));
+        send(flit);
+      end
+      flit = flit_of(op(OP_XCHG, address_of(s, 45, 5, 1), 64'd77));
+      send_at(flit, 70 + s, 0);
+      drain(4000);
+      l2_settings[s].slow_enable = 0;
+    end
     final_check();
   endtask
 

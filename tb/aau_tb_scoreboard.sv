@@ -38,6 +38,7 @@ module aau_tb_scoreboard
   bit         probe [4096];
   int         freeing_of_tag [4096];
   logic [36:0] word_of_tag [4096];
+  bit         slice_tag [4096];
   int         serial_of_tag [4096];
   int         next_claim = 0;
   int         open_count = 0;
@@ -89,6 +90,7 @@ module aau_tb_scoreboard
       tag_state[t] = TAG_FREE;
       probe[t] = 0;
       freeing_of_tag[t] = -1;
+      slice_tag[t] = 0;
     end
     reset_state();
   end
@@ -147,6 +149,16 @@ module aau_tb_scoreboard
     return tag_state[t] == TAG_FREE;
   endfunction
 
+  // Find an open slice operation on the line
+  function automatic bit line_wanted(logic [35:0] line);
+    for (int t = 0; t < 4096; t++) begin
+      if (tag_state[t] == TAG_EXPECTED && slice_tag[t] && word_of_tag[t][36:1] == line) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic int held_count();
     return held.size();
   endfunction
@@ -188,6 +200,7 @@ module aau_tb_scoreboard
       bench_error($sformatf("tag %03h reused while state %0d", tag, tag_state[tag]));
     end
     tag_state[tag] = TAG_EXPECTED;
+    slice_tag[tag] = 0;
     serial_of_tag[tag] = -1;
     expected[tag].status = status;
     expected[tag].value = value;
@@ -239,6 +252,7 @@ module aau_tb_scoreboard
     memory[word] = new_word;
     expect_result(request.tag, ST_OK, old_value);
     slice_operations++;
+    slice_tag[request.tag] = 1;
     word_of_tag[request.tag] = word;
     serial_of_tag[request.tag] = -1;
     if (history_enable) begin
