@@ -143,7 +143,7 @@ $(TOP)/3_pdn.odb: $(TOP)/3_pdn.stamp
 
 # Top global placement, with the flow checks
 $(TOP)/4_place_global.stamp: $(TOP)/3_pdn.odb flow/top_place.tcl flow/checks.tcl flow/summary.tcl \
-  flow/top_summary.tcl flow/aau_top.sdc $(TOP_SESSION) FORCE
+  flow/top_regions.tcl flow/aau_top.sdc $(TOP_SESSION) FORCE
 	$(call stamp,$(TOP_PLACE))
 
 $(TOP)/4_place_global.odb: $(TOP)/4_place_global.stamp
@@ -153,7 +153,7 @@ $(TOP)/4_place_global.odb: $(TOP)/4_place_global.stamp
 place-top: $(TOP)/5_place_detail.odb
 
 $(TOP)/5_place_detail.stamp: $(TOP)/4_place_global.odb flow/top_place_detail.tcl flow/checks.tcl \
-  flow/summary.tcl flow/top_summary.tcl flow/aau_top.sdc $(TOP_SESSION) FORCE
+  flow/summary.tcl flow/top_regions.tcl flow/aau_top.sdc $(TOP_SESSION) FORCE
 	$(call stamp,)
 
 $(TOP)/5_place_detail.odb: $(TOP)/5_place_detail.stamp

@@ -179,10 +179,10 @@ of the plan through cycle by cycle. Their fixes are in the plan as well.
      - serious
      - A replacing miss waits until every older operation on that index has
        left W, then reads the victim's tag, dirty bit and both words again.
-     - ``slice_pipeline.m``, ``+test=random`` (a conflict miss right behind
-       writes to the dirty line), ``+test=fp_cas`` (the same behind an FP32
-       add)
-     - planned
+     - ``slice_pipeline.m`` (fails with the wait switched off),
+       ``+test=conflicts`` (an FP32 add to A hits, and an operation to B at
+       the same index misses in the next cycle)
+     - passes (bench and model)
    * - R2
      - An operation five cycles behind another on the same word reads the
        macro in the cycle in which the writer's W write lands. The writer
@@ -192,9 +192,10 @@ of the plan through cycle by cycle. Their fixes are in the plan as well.
      - The last W write (address and data, fills included) is kept one more
        cycle as a forward source. The macro's simulation model returns
        unknown data when one address is read and written in the same cycle.
-     - ``slice_pipeline.m``, ``+test=forwarding`` (a second operation at
-       each distance from one to six cycles, and behind a fill)
-     - planned
+     - ``slice_pipeline.m`` (fails with the extra source switched off),
+       ``+test=forwarding`` (an operation five cycles behind another on the
+       same word)
+     - passes (bench and model)
    * - R3
      - A replayed batch holds several lines of one index, and a replayed
        operation misses again while all MSHRs are in use. The replay stalls
@@ -204,9 +205,10 @@ of the plan through cycle by cycle. Their fixes are in the plan as well.
      - One MSHR is reserved for replayed misses, and the rest of the batch
        joins it. New requests and released operations stop before S1 when
        no other MSHR is free.
-     - ``slice_pipeline.m`` (deadlock check), ``+test=random`` (all MSHRs
-       busy while a batch with several lines of one index replays)
-     - planned
+     - ``slice_pipeline.m`` (deadlocks without the reserved entry, and
+       with the plan's admission rule), ``+test=conflicts`` (all 16 MSHRs
+       in use, one batch holding four lines of one index)
+     - passes (bench and model)
    * - R4
      - A reset asserted asynchronously reaches the synchronous-reset
        registers at an untimed moment. Registers can go metastable or
@@ -216,9 +218,9 @@ of the plan through cycle by cycle. Their fixes are in the plan as well.
        clear, so assertion and release both start from a clock edge and are
        timed. The raw reset is held low for at least 4 cycles with its clock
        running.
-     - ``+test=resets`` (assertion at varied points of traffic), and reset
-       paths in the flat timing run (``runs/``)
-     - planned
+     - ``+test=resets`` (each reset alone in mid-traffic), and reset paths
+       in the flat timing run (``runs/``)
+     - passes in the bench; flat timing not run
    * - R5
      - A writeback is accepted and leaves the buffer, and a new miss to the
        same line reads it from the L2 before the write has taken effect.
@@ -228,6 +230,8 @@ of the plan through cycle by cycle. Their fixes are in the plan as well.
        until the L2 acknowledges the write. The interface specification
        states that a read accepted after the acknowledgement returns the
        written data.
-     - ``slice_pipeline.m``, ``+test=random`` (the L2 model delays write
-       acknowledgements behind later reads)
-     - planned
+     - ``slice_pipeline.m`` (fails when the entry leaves at acceptance),
+       ``+test=conflicts`` (the L2 model applies a write only at its
+       acknowledgement and flags a read of a line whose write is not yet
+       acknowledged)
+     - passes (bench and model)

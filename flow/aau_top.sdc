@@ -72,7 +72,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Bound the raw resets to one core period without a hold check. Both are
 # asserted asynchronously and only reach the first stage of their reset
-# synchronizer, which resolves any arrival time.
+# synchronizer, which resolves any arrival time. Each reset gets an arrival
+# on its own clock, so that the bound has a start point to time from.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 

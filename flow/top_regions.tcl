@@ -1,0 +1,113 @@
+# Top regions
+
+# Add every cell that lies in a fence and belongs to no group to that fence's
+# group: taps, port and repair buffers, which the fence would otherwise push
+# out when cells are legalized
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+
+    # Port buffers can sit at the die edge, outside the core and its fences
+    set box [$inst getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1)}]
+    foreach region [$block getRegions] {
+      foreach boundary [$region getBoundaries] {
+        if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+  }
+  puts "regions: $joined cells joined their fence"
+}
+
+# List the top's regions as name and box in DBU, from the slices' places,
+# the fences and the core
+proc top_regions {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "aau_slice"} {
+      set box [$inst getBBox]
+      lappend slices [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set slices [lsort -integer -index 1 $slices]
+  lassign [lindex $slices 0] west south east
+  set north [lindex $slices end 3]
+  set regions [list \
+    south_strip [list $west [$core yMin] [$core xMax] $south] \
+    north_strip [list $west $north [$core xMax] [$core yMax]] \
+    east_margin [list $east $south [$core xMax] $north]]
+  for {set index 0} {$index < 3} {incr index} {
+    lappend regions channel$index [list $west [lindex $slices $index 3] $east [lindex $slices [expr {$index + 1}] 1]]
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend regions [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $regions
+}
+
+# Write cells and utilization of each region. Cells count where their centre
+# lies, macros by their overlap, and the area is the rows' area in the region.
+proc write_region_summary {report_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set regions [top_regions]
+  foreach {name box} $regions {
+    set cells($name) 0
+    set used($name) 0.0
+    set rows($name) 0.0
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    foreach {name box} $regions {
+      lassign $box x0 y0 x1 y1
+      set dx [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
+      set dy [expr {min($y1, [$row_box yMax]) - max($y0, [$row_box yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set rows($name) [expr {$rows($name) + double($dx) * $dy}]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "aau_slice" || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {name region} $regions {
+      lassign $region x0 y0 x1 y1
+      if {[$master isBlock]} {
+        set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+        set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+        if {$dx > 0 && $dy > 0} {
+          set used($name) [expr {$used($name) + double($dx) * $dy}]
+          set rows($name) [expr {$rows($name) + double($dx) * $dy}]
+        }
+      } elseif {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        incr cells($name)
+        set used($name) [expr {$used($name) + double([$master getWidth]) * [$master getHeight]}]
+      }
+    }
+  }
+  set output [open $report_file w]
+  puts $output [format "%-14s %8s %10s %10s %6s" region cells "used um2" "rows um2" util]
+  foreach {name box} $regions {
+    set area [expr {$rows($name) / $dbu / $dbu}]
+    puts $output [format "%-14s %8d %10.1f %10.1f %5.1f%%" $name $cells($name) \
+      [expr {$used($name) / $dbu / $dbu}] $area [expr {$area > 0 ? 100.0 * $used($name) / $rows($name) : 0}]]
+  }
+  close $output
+  puts [string trim [read [set input [open $report_file]]]]
+  close $input
+}
