@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is setup and hold at SS with the
+functional SDC (5% derates, 10% on the register files, 30 ps uncertainty)
+and ideal clocks, since no clock tree is built yet. Overflow and DRC need
+routing, which has not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells, utilization
+   * - :doc:`slice_placement` (first fit)
+     - aau_slice
+     - ``b62ba8f``
+     - detailed placement
+     - -13.1
+     - -16.3
+     - -2.5
+     - not run
+     - not run
+     - 22,429, 45.6%
+   * - :doc:`slice_placement`
+     - aau_slice
+     - ``30caf6a``
+     - detailed placement
+     - +37.1
+     - 0
+     - -2.1
+     - not run
+     - not run
+     - 22,580, 45.9%
+   * - :doc:`slice_sizing`
+     - aau_slice
+     - ``30caf6a``
+     - synthesis at 8 to 24 miss entries
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 19,495 to 24,690
+   * - :doc:`top_first_synthesis`
+     - aau_top
+     - ``c08f7fd``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 65,094
+   * - :doc:`top_first_placement`
+     - aau_top
+     - ``c08f7fd``, flow ``69fea41``
+     - global placement; detailed placement failed (DPL-0036)
+     - -28,128 (before repair)
+     - 
+     - -14.3
+     - not run
+     - not run
+     - 65,094, column 72.5%
+
+The bench's figures are in :doc:`bench_throughput`.
