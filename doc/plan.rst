@@ -203,7 +203,7 @@ workload run.
 =========================  =========  ================
 Figure                     Planned    Measured
 =========================  =========  ================
-hit latency (cycles)       9          to be measured
+hit latency (cycles)       9          8 (workload run)
 =========================  =========  ================
 
 
@@ -268,16 +268,18 @@ constant because a hardened partition takes no parameter override. Peak
 throughput does not depend on it, only the number of distinct missing lines
 that a slice tolerates.
 
-The first synthesis gives the figures that are still missing below.
+The first synthesis gave the measured figures below (``runs/`` holds the
+records). The top is 2.6 times its planned cells and over the size that
+sign-off allows, and its area is being reduced.
 
 ============================  ========  ================
 Figure                        Planned   Measured
 ============================  ========  ================
-top cells                     25,000    to be measured
-top registers                 10,088    to be measured
-slice cells                   22,000    to be measured
-slice registers                         to be measured
-``MISS_ENTRIES``              16        to be measured
+top cells                     25,000    65,094
+top registers                 10,088    13,109
+slice cells                   22,000    21,162
+slice registers                         4,527
+``MISS_ENTRIES``              16        16
 ============================  ========  ================
 
 
@@ -462,7 +464,7 @@ amount, and the registers of both levels see the same edge.
 =============================  ================
 Figure                         Measured
 =============================  ================
-slice insertion delay          to be measured
+slice insertion delay          no clock tree yet
 =============================  ================
 
 Signals cross between ``core_clk`` and ``fab_clk`` only through
