@@ -27,8 +27,11 @@ step() {
 # Reference model and its cases
 step model bash -c 'python3 -m pytest -q tests/model && python3 model/make_cases.py --check'
 
-# Function of the top, with the slices where they stand
-step top_function signoff run signoff/aau_top.toml --only lock,design,bench --out build/ci/top_function
+# Function of the top, with the slices where they stand, and its mutants
+step top_function signoff run signoff/aau_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+
+# Mutants of the slice, drawn from its own RTL
+step slice_mutants signoff run signoff/aau_slice.toml --only mutants --out build/ci/slice_mutants
 
 # The slice through detailed placement, its layout targets and its early sign-off
 step slice_flow bash -c '
@@ -58,7 +61,7 @@ for status in "$log_dir"/*.status; do
         tail -25 "$log_dir/$name.log"
     fi
 done
-expected=4
+expected=5
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: only $((passed + failed)) of $expected steps reported"
     failed=$((failed + expected - passed - failed))
