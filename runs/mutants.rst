@@ -33,5 +33,5 @@ Survivors, which still need better tests::
 
 The first shows only in shift mode, where no bench run shifts. The reset
 survivor needs a run that reaches a state of the miss table that reset must
-clear, and the AHB one an access to the 0x200 block that must answer an
+clear, and the AHB one an unmapped access beside the 0x200 block that must answer an
 error. Both levels' mutants now run in CI.

@@ -2343,6 +2343,19 @@ module aau_tb;
       drain(4000);
       l2_settings[s].slow_enable = 0;
     end
+
+    // (h) Random traffic on three lines an index, with fills spread widely, so that replays miss again
+    // while most miss entries are in use and the reservation table frees out of order
+    $display("[%0t] conflicts: random conflict misses with spread fills", $time);
+    build_pool(24, 3, 0);
+    for (int s = 0; s < 4; s++) begin
+      l2_settings[s].fill_delay_min = 10;
+      l2_settings[s].fill_delay_max = 250;
+      l2_settings[s].writeback_ready_percent = 70;
+    end
+    plain_traffic(400, 0, 14);
+    drain(8000);
+    l2_default();
     final_check();
   endtask
 
