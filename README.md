@@ -35,17 +35,17 @@ them; the runs are recorded in `runs/`.
 | channels | at most 12 um | 4.596 um | `runs/top_first_placement.rst` |
 | layers | slice M1 to M6, top to M7, M8 and M9 for power | slice pins on M4 and supply pins on M6, checked by `flow/check_layout.py`; nothing routed yet | `make ci`, `69fea41` |
 | static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | not run | |
-| sign-off | `SIGNOFF PASS` at both levels | lock, design and bench pass; every other check is open (`signoff/pending`) | `make ci`, `2072114` |
+| sign-off | `SIGNOFF PASS` at both levels | lock, design and bench pass at the top, mutants at both levels (top 29 of 30 and 18 of 20, slice 28 of 30 and 18 of 20); every other check is open (`signoff/pending`) | `make ci`, `runs/mutants.rst`, `69fea41` |
 
 Closed: the specification and plan (`doc/`), the Murphi models of the
 ordering protocol and the slice pipeline, the reference model and its
 directed cases, the RTL of both levels at full size, the testbench's eleven
-runs, the slice's flow through detailed placement, the top's floorplan, grid
+runs, mutants of both levels, the slice's flow through detailed placement, the top's floorplan, grid
 and global placement, and CI.
 
 Open: the top's size and its placement at 1.0 GHz, scan insertion and
 chains, clock trees, routing, GDS and every layout and timing check of
-sign-off, mutants and coverage in CI, flat timing and the project's own
+sign-off, coverage in CI, answers to the seven surviving mutants, flat timing and the project's own
 scripts for IR, SLVT and pin orders. The directed cases that the reference
 model computes (`tests/cases/model_*`) are checked by its own tests but not
 yet read by the testbench, whose `cases` run holds hand-computed cases.
