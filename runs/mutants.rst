@@ -31,7 +31,23 @@ Survivors, which still need better tests::
     slice 96 (control)  aau_mshr_table.sv:127 the free test stuck at 1
     slice 108 (control) aau_mshr_table.sv:261 the fill-state load stuck at 1
 
-The first shows only in shift mode, where no bench run shifts. The reset
-survivor needs a run that reaches a state of the miss table that reset must
-clear, and the AHB one an unmapped access beside the 0x200 block that must answer an
-error. Both levels' mutants now run in CI.
+Top survivor 10 shows only with ``scan_en`` high, which no run drives. Survivor
+93 lets one miss entry's state be written in the first cycle of a reset, and
+the second reset cycle clears it again; since a reset lasts at least four
+cycles, no run written from the specification can see it. Survivor 99 still
+answers an unmapped address with ERROR, only after 7 wait states instead of 1,
+because the refused access now crosses to the core domain; a test can catch
+it only once the specification bounds the wait states of a refused transfer.
+The slice's survivors 21 and 96 need the miss table completely full while a
+batch replays, and no run yet keeps more than 15 reads open.
+
+Survivors 109, 105, 7, 96 and 107 of earlier draws were answered by new
+checks in the bench: every L2 read must be of a line that an open operation
+addresses, 32 flushes each started one cycle later against an update of a
+line at index 0, bursts of 1 to 16 misses with dirty victims, and 32 held
+operations with a long batch behind a slow fill. HIT_COUNT and MISS_COUNT are
+now tied to the traffic.
+
+Coverage of the same bench, run separately (``--only coverage``, not yet in
+CI), was 99.71% of lines (1,727 of 1,732) and 99.30% of branches (709 of
+714), with no exclusion. Both levels' mutants now run in CI.
