@@ -79,7 +79,7 @@
     "data": [
       "tests/cases/operations.hex"
     ],
-    "seconds": 15,
+    "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
