@@ -206,8 +206,8 @@ of the plan through cycle by cycle. Their fixes are in the plan as well.
        joins it. New requests and released operations stop before S1 when
        no other MSHR is free.
      - ``slice_pipeline.m`` (deadlocks without the reserved entry, and
-       with the plan's admission rule), ``+test=conflicts`` (all 16 MSHRs
-       in use, one batch holding four lines of one index)
+       with the plan's admission rule), ``+test=conflicts`` (the miss table
+       filled by new requests, one batch holding four lines of one index)
      - passes (bench and model)
    * - R4
      - A reset asserted asynchronously reaches the synchronous-reset
