@@ -4,7 +4,7 @@ set corners {slow typical fast}
 source flow/corners.tcl
 source flow/checks.tcl
 source flow/summary.tcl
-read_db $out_dir/6_3_route_detail.odb
+read_db $out_dir/6_4_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 file delete $out_dir/reports/6_slack.txt

@@ -1,6 +1,6 @@
 # Slice flow
 
-.PHONY: cts-slice route-slice final-slice views-slice
+.PHONY: cts-slice route-slice eco-slice final-slice views-slice
 
 # Slice settings
 SLICE := $(BUILD)/aau_slice
@@ -105,10 +105,20 @@ $(SLICE)/6_3_route_detail.odb: $(SLICE)/6_3_route_detail.stamp
 	$(call run,$(SLICE_ENV) $(OPENROAD) flow/route_detail.tcl,6_3_route_detail)
 	@tail -1 $(SLICE)/logs/6_3_route_detail.log
 
+# Repair on the extracted routes, and route the changes
+eco-slice: $(SLICE)/6_4_eco.odb
+
+$(SLICE)/6_4_eco.stamp: $(SLICE)/6_3_route_detail.odb flow/eco.tcl flow/aau_slice.sdc $(CORNER_SESSION) FORCE
+	$(call stamp,)
+
+$(SLICE)/6_4_eco.odb: $(SLICE)/6_4_eco.stamp
+	$(call run,$(SLICE_ENV) $(OPENROAD) flow/eco.tcl,6_4_eco)
+	@cat $(SLICE)/reports/6_4_slack.txt
+
 # Final database, netlist and GDS
 final-slice: $(SLICE)/6_final.gds
 
-$(SLICE)/6_final.stamp: $(SLICE)/6_3_route_detail.odb flow/finish.tcl flow/aau_slice.sdc $(CORNER_SESSION) FORCE
+$(SLICE)/6_final.stamp: $(SLICE)/6_4_eco.odb flow/finish.tcl flow/aau_slice.sdc $(CORNER_SESSION) FORCE
 	$(call stamp,)
 
 $(SLICE)/6_final.odb: $(SLICE)/6_final.stamp
