@@ -1,0 +1,65 @@
+Slice rebuilt, with the repair after routing
+============================================
+
+The slice was rebuilt from an empty build folder on a new machine, on the
+flow of commit ``5140de2`` with the repair after routing added as a stage
+(``flow/eco.tcl``, commit ``6b65cff``), at 8 threads (10 for the repair).
+Every stage up to detailed routing gave the figures of the frozen run in
+:doc:`frozen_back_end` again, to the picosecond, so the flow repeats at a
+fixed thread count.
+
+==========================  =======  ==========================================
+Stage                       Time     Result
+==========================  =======  ==========================================
+synthesis to placement      131 s    22,947 cells, +88.6 ps (ideal clock)
+clock tree                  75 s     +23.9 ps SS, hold +4.0 ps FF
+global route                1,298 s  -18.1 ps SS (TNS -226.2), overflow 296
+detailed route              2,978 s  0 violations
+==========================  =======  ==========================================
+
+Repair after routing
+--------------------
+
+The stage extracts the routed slice in a session of its own and reads the
+parasitics at each corner. It then gives each group of register clock pins
+over 55 ps of slew at TT a buffer among them, repairs slew and capacitance,
+buffers the drivers of nets whose extracted wire still breaks the slew
+limit, and repairs setup and then hold with the scan enable free. Only new
+and resized cells are legalized; every other cell is locked. The wires of
+each net whose pins changed or moved are destroyed and routed again.
+
+::
+
+    eco_before   slow setup wns -57.0 ps tns -296.9 ps hold wns -18.1 ps
+    eco_before   fast setup wns 205.9 ps tns 0.0 ps hold wns -46.3 ps
+    eco_repaired slow setup wns 20.1 ps tns 0.0 ps hold wns 17.5 ps
+    eco_repaired fast setup wns 205.9 ps tns 0.0 ps hold wns 5.0 ps
+    eco: 178 new or resized cells
+    eco: 348 nets to route again
+
+These are figures on the extracted parasitics of the old routes, with the
+changed nets estimated. The detailed routing of the 348 nets converged this
+time (2,134, 294, 225, 11, 11 violations after its first five passes).
+
+After routing, the repair made the slice worse, not better::
+
+    eco_after slow setup wns -100.9 ps tns -1149.6 ps hold wns -52.0 ps
+    eco_after fast setup wns 204.7 ps tns 0.0 ps hold wns -106.9 ps
+    eco: 0 routing violations left
+
+``signoff run signoff/aau_slice.toml --record`` on this slice::
+
+    SIGNOFF OPEN aau_slice (not signed off): 23 passed; open: ir, slack, clocks, electrical
+    fail setup/func/SS: -0.10093 ns, s5_exec_reg/QN to u_line_ram0.u_macro/ren_in; 79 of 9449 endpoints miss
+    fail hold/func/FF: -0.10692 ns, u_input_buffer.head_reg[121]_reg/QN to token_active_reg/D; 296 of 9449 endpoints miss
+    fail slew/func/SS: 11 pins over; worst clkbuf_leaf_40_core_clk_regs/A 0.47 ns (at most 0.32)
+
+The register clock pins now stay under 60 ps of slew (54.6 ps at TT in the
+clock report of the views), but the inputs of the leaf clock buffers reach
+470 ps. The cause is in the repair's own log: the step that buffers the
+driver of every net still over the slew limit took a clock trunk as well
+(``clkbuf_2_1__f_core_clk_regs/Y buffered for slew``), and put a BUFx6f
+between that trunk buffer and its leaf buffers. That slows and delays every
+register below it, which the hold and setup misses at FF and SS follow. The
+step must leave clock nets to the clock-pin buffers above it; the next run
+of the stage does that.
