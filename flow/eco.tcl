@@ -173,15 +173,18 @@ estimate_changed_nets
 repair_design -slew_margin 10 -cap_margin 10
 estimate_changed_nets
 
-# Buffer the driver of every net whose extracted wire still breaks a slew
-# limit. repair_design judges a net by its estimated wire, which on a
-# detoured route can be a third of the extracted one.
+# Buffer the driver of every signal net whose extracted wire still breaks a
+# slew limit. repair_design judges a net by its estimated wire, which on a
+# detoured route can be a third of the extracted one. Clock nets are left
+# out: a buffer between a trunk buffer and its leaf buffers slows and delays
+# every register below them, and the clock pins got their buffers above.
 set wire_buffer BUFx6f_ASAP7_75t_L
 tee -variable slew_report -quiet [list report_check_types -max_slew -violators]
 set slow_nets {}
 foreach line [split $slew_report "\n"] {
   if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin_name]} {
     set net [get_nets -of_objects [get_pins $pin_name]]
+    if {[[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"} continue
     if {[lsearch -exact $slow_nets $net] < 0} {
       lappend slow_nets $net
     }

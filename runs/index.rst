@@ -182,6 +182,16 @@ own.
      - 615
      - 34,009 at half of pass 1
      - 53,172, 63.8%
+   * - :doc:`slice_repair_after_routing`
+     - aau_slice
+     - ``6b65cff``
+     - repair after routing, final, views, sign-off
+     - -100.9 (SS)
+     - -1,149.6
+     - -106.9 (FF)
+     - 296 (global route)
+     - 0 router violations
+     - 30,636 at global route, 179 cells new or resized
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`.

@@ -63,3 +63,14 @@ between that trunk buffer and its leaf buffers. That slows and delays every
 register below it, which the hold and setup misses at FF and SS follow. The
 step must leave clock nets to the clock-pin buffers above it; the next run
 of the stage does that.
+
+Second run of the repair
+------------------------
+
+The second run leaves clock nets out of the driver-buffer step. Before
+routing its changes it gave the same figures as the first (+20.2 ps setup
+at SS, +5.0 ps hold at FF, 179 cells, 353 nets), and no clock net was
+buffered. Its detailed routing went 2,701, 514, 391 violations in its first
+three passes and then stayed at 4 for many passes; it had not ended when
+the session that ran it stopped, so this slice has no final database, views
+or sign-off run from it.
