@@ -72,5 +72,5 @@ routing its changes it gave the same figures as the first (+20.2 ps setup
 at SS, +5.0 ps hold at FF, 179 cells, 353 nets), and no clock net was
 buffered. Its detailed routing went 2,701, 514, 391 violations in its first
 three passes and then stayed at 4 for many passes; it had not ended when
-the session that ran it stopped, so this slice has no final database, views
+these figures were taken, so this slice has no final database, views
 or sign-off run from it.
