@@ -192,6 +192,16 @@ own.
      - 296 (global route)
      - 0 router violations
      - 30,636 at global route, 179 cells new or resized
+   * - :doc:`slice_repair_after_routing` (second repair)
+     - aau_slice
+     - ``dcc26f7``
+     - repair after routing, final, views, sign-off
+     - -145.3 (SS)
+     - -420.3
+     - -13.3 (FF)
+     - 296 (global route)
+     - 0 router violations
+     - 30,636 at global route, 179 cells new or resized
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`.

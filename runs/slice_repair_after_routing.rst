@@ -67,10 +67,29 @@ of the stage does that.
 Second run of the repair
 ------------------------
 
-The second run leaves clock nets out of the driver-buffer step. Before
-routing its changes it gave the same figures as the first (+20.2 ps setup
-at SS, +5.0 ps hold at FF, 179 cells, 353 nets), and no clock net was
-buffered. Its detailed routing went 2,701, 514, 391 violations in its first
-three passes and then stayed at 4 for many passes; it had not ended when
-these figures were taken, so this slice has no final database, views
-or sign-off run from it.
+The second run (commit ``dcc26f7``) leaves clock nets out of the
+driver-buffer step. Before routing its changes it gave the same figures as
+the first (+20.2 ps setup at SS, +5.0 ps hold at FF, 179 cells, 353 nets),
+and no clock net was buffered. Its detailed routing went 2,701, 514 and 391
+violations in its first three passes, stayed at 4 for about twenty passes,
+and ended clean::
+
+    eco_after slow setup wns -145.3 ps tns -420.3 ps hold wns 18.0 ps
+    eco_after fast setup wns 205.1 ps tns 0.0 ps hold wns -13.3 ps
+    eco: 0 routing violations left
+
+``signoff run signoff/aau_slice.toml --record`` on it::
+
+    SIGNOFF OPEN aau_slice (not signed off): 23 passed; open: ir, slack, clocks, electrical
+    fail setup/func/SS: -0.14534 ns, s2_kind[1]_reg/QN to token_active_reg/D; 6 of 9449 endpoints miss, by 0.4203 ns in all
+    fail hold/func/FF: -0.013334 ns, u_reservation_walker.position[2]_reg/QN to u_input_buffer.head_stored_reg/SI; 3 of 9449 endpoints miss
+    fail slew/func/FF: 6 pins over; worst clkbuf_leaf_40_core_clk_regs/A 0.3405 ns (at most 0.32)
+    fail port_skew/func/SS/core_clk: 0.12593 ns, request_q[117]_reg/CLK; 3 of 555 port registers over
+    fail drop/VDD: 1.2023 %, at clkbuf_macro_u_resv_ram0_u_macro_wclk (71.82, 31.86)
+
+Hold is nearly closed (3 scan-in endpoints, 13.3 ps) and the register clock
+pins stay under 60 ps (51.5 ps at TT), but setup at SS is worse on 6
+endpoints than before the repair (-145.3 ps against -57.0 ps), although
+the repair had left it at +20.2 ps on the old routes. The rerouted nets
+detoured; their paths were not read yet. The next round reads those six
+paths and repairs them on the new extraction.

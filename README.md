@@ -21,11 +21,10 @@ The design is **not signed off**. The RTL of both levels is frozen
 slice is routed at that outline with no router violation and has a GDS,
 its abstract, Liberty views and budget. It was rebuilt from an empty build
 folder with a repair stage after routing (`runs/slice_repair_after_routing.rst`,
-`6b65cff`); that run's repair buffered a clock trunk and left the slice
-worse than the routed slice without repair, the repair now leaves clock nets
-alone, and its rerun had not ended when these figures were taken. The full
-sign-off run of that slice is in the same record, with every miss in
-`signoff/pending`. The top is
+`6b65cff`); its first run buffered a clock trunk; the second (`dcc26f7`)
+leaves clock nets alone and routed clean, with hold nearly met but setup at
+SS worse on six endpoints. Its full sign-off run is in the same record,
+with every miss in `signoff/pending`. The top is
 placed, has its clock trees and is globally routed at the frozen outline;
 its detailed routing had not ended when these figures were taken, so the top
 has no GDS yet and every layout and timing check of the top is open. The
@@ -33,9 +32,9 @@ figures below name the run and the commit that gave them.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, slice | 1.0 GHz at SS | routed, without repair: -57.0 ps at SS (TNS -296.9 ps); after the first repair after routing: -100.9 ps (79 endpoints), caused by a slew buffer on a clock trunk | `runs/slice_repair_after_routing.rst`, `6b65cff` |
+| core clock, slice | 1.0 GHz at SS | routed, without repair: -57.0 ps at SS (TNS -296.9 ps); after the repair after routing: -145.3 ps on 6 endpoints (TNS -420.3 ps) | `runs/slice_repair_after_routing.rst`, `dcc26f7` |
 | core clock, top | 1.0 GHz at SS | global route, repaired: setup +7.4 ps at SS, TNS 0 | `runs/frozen_back_end.rst`, `74f849e` |
-| hold | met at SS and FF | slice routed: -46.3 ps at FF without repair, -106.9 ps after the first repair after routing (`runs/slice_repair_after_routing.rst`); top at global route: -276.9 ps at SS, not repaired (cause in the run record) | `runs/frozen_back_end.rst` |
+| hold | met at SS and FF | slice routed: -46.3 ps at FF without repair, -13.3 ps on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top at global route: -276.9 ps at SS, not repaired (cause in the run record) | `runs/frozen_back_end.rst` |
 | throughput | at least 3,900 results per 1,000 cycles | 4,000 | workload run, `9c22384` |
 | hit latency | at most 12 cycles | 9 | workload run, `9c22384` |
 | feedthrough | exactly two cycles | every beat two cycles later, across core resets | feedthrough run, `9c22384` |
@@ -46,11 +45,11 @@ figures below name the run and the commit that gave them.
 | outline | 1.4:1 from 53% slice utilization at RTL freeze | 322.434 x 230.310 um (74,260 um2), 1.400:1; slice placed at 53.1% | `doc/plan.rst`, `runs/frozen_back_end.rst` |
 | channels | at most 12 um | 4.572 um | `runs/frozen_back_end.rst` |
 | layers | slice M1 to M6, top to M7, M8 and M9 for power | slice routed on M2 to M6 with no router violation; top globally routed on M2 to M7 | `runs/frozen_back_end.rst` |
-| static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 1.21% on VDD, 1.05% on VSS (sign-off, slice after the first repair after routing); top not run | `runs/slice_repair_after_routing.rst` |
+| static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 1.20% on VDD, 1.06% on VSS (sign-off, slice after the repair after routing); top not run | `runs/slice_repair_after_routing.rst` |
 | four-state reset check | no control output unknown after reset | synthesized netlists and placed top with placed slice pass both reset orders; placed top with the routed slice netlist fails (open) | `sim/README.rst` |
 | coverage | at least 90% of lines and branches | top 99.73% and 99.47%, slice 100% and 99.69%, in CI | `make ci` |
 | flat timing | both corners, no budget relaxed | not run on final data: the top has no routed database yet | `flow/flat.mk` |
-| sign-off | `SIGNOFF PASS` at both levels | slice after the first repair after routing: `SIGNOFF OPEN`, 23 checks pass (DRC, LVS, equivalence, gate-level bench and mutants among them), misses in slack, clocks, electrical and IR, all in `signoff/pending` (`runs/slice_repair_after_routing.rst`); top: lock, design, bench, coverage and mutants pass in CI, the rest open | `runs/frozen_back_end.rst` |
+| sign-off | `SIGNOFF PASS` at both levels | slice after the repair after routing (`dcc26f7`): `SIGNOFF OPEN`, 23 checks pass (DRC, LVS, equivalence, gate-level bench and mutants among them), misses in slack, clocks, electrical and IR, all in `signoff/pending` (`runs/slice_repair_after_routing.rst`); top: lock, design, bench, coverage and mutants pass in CI, the rest open | `runs/frozen_back_end.rst` |
 
 Closed: the specification and plan (`doc/`), the Murphi models of the
 ordering protocol and the slice pipeline, the reference model and its
@@ -60,7 +59,7 @@ RTL freeze, the slice's flow to GDS and views at that outline, the scan
 shift of both levels' chains, the flat timing and rebuild scripts, and the
 top through global routing.
 
-Open: repair of the slice after routing (setup, hold, slew and port skew; its rerun without clock-net buffers had 4 router violations left after many passes when the session ended);
+Open: repair of the slice after routing (setup on six endpoints, hold on three, slew at four to six pins, port skew);
 the top's hold, which its clock tree misses at the input ports, its detailed
 routing, GDS and sign-off; flat timing on final data; the four-state check
 with the routed slice netlist. The directed cases that the reference model
