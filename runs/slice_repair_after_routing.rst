@@ -90,6 +90,6 @@ and ended clean::
 Hold is nearly closed (3 scan-in endpoints, 13.3 ps) and the register clock
 pins stay under 60 ps (51.5 ps at TT), but setup at SS is worse on 6
 endpoints than before the repair (-145.3 ps against -57.0 ps), although
-the repair had left it at +20.2 ps on the old routes. The rerouted nets
-detoured; their paths were not read yet. The next round reads those six
-paths and repairs them on the new extraction.
+the repair had left it at +20.2 ps on the old routes. The six paths were
+not read yet, so the cause is not known. The next round reads them and
+repairs them on the new extraction.
