@@ -5,7 +5,11 @@ TOP := $(BUILD)/aau_top
 TOP_FILES := flow/aau_top.files
 TOP_RTL := $(shell grep -v -e '^\s*\#' -e '^\s*$$' $(TOP_FILES))
 TOP_FLOORPLAN := STRIP_ROWS=36 CHANNEL_ROWS=17 EAST_MARGIN=4 ASPECT=1.4 BAND_WIDTH=54
-TOP_PLACE := PLACE_DENSITY=0.80
+# The column holds the top's logic at about 30% of its rows. A target density
+# of 0.80 packed it into one clump, whose first detailed-routing pass left
+# 34,009 violations at half of the die; 0.55 spreads it over most of the
+# column with the same slack after placement (+10.5 ps against +10.0 ps).
+TOP_PLACE := PLACE_DENSITY=0.55
 TOP_ENV := DESIGN=aau_top OUT_DIR=$(TOP) FILE_LIST=$(TOP_FILES) BLACKBOX=aau_slice \
   SDC_FILE=flow/aau_top.sdc SLICE_DIR=$(SLICE) $(TOP_FLOORPLAN) $(TOP_PLACE)
 TOP_SESSION := $(SESSION) flow/top_open.tcl $(SLICE)/aau_slice.lef $(SLICE)/aau_slice_slow.lib
@@ -102,11 +106,14 @@ $(TOP)/6_2_route_global.odb: $(TOP)/6_2_route_global.stamp
 # Top fill and detailed routing
 route-top: $(TOP)/6_3_route_detail.odb
 
+# DROUTE_END_ITER, when set, bounds the router's passes
+DROUTE_END_ITER ?=
+
 $(TOP)/6_3_route_detail.stamp: $(TOP)/6_2_route_global.odb flow/top_route_detail.tcl $(TOP_SESSION) FORCE
-	$(call stamp,)
+	$(call stamp,DROUTE_END_ITER=$(DROUTE_END_ITER))
 
 $(TOP)/6_3_route_detail.odb: $(TOP)/6_3_route_detail.stamp
-	$(call run,$(TOP_ENV) $(OPENROAD) flow/top_route_detail.tcl,6_3_route_detail)
+	$(call run,$(TOP_ENV) DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/top_route_detail.tcl,6_3_route_detail)
 	@tail -1 $(TOP)/logs/6_3_route_detail.log
 
 # Top final database, netlist and GDS

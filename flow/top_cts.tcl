@@ -188,4 +188,159 @@ foreach iterm $slice_clock_pins {
 }
 close $feed_file
 
+# Feed the input-port registers' branches earlier. Input delays count from
+# the mean clock arrival of the registers, with no minimum delay outside, so
+# a register that takes an input port over a short path must see the edge no
+# later than that mean. The tree ends far from the ports, and their
+# registers come last. A branch is a clock gate with the tree below it, or a
+# leaf buffer of the ungated tree. A branch whose registers mostly miss hold
+# on a path from a data input is fed from the nearest tree net that brings
+# its edge earlier by the worst miss and 15 ps more, counting the delay of
+# the repeated wire to it. As with the slices, the edits wait for a fresh
+# session.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if {[string match scan_* $name] || $name in {core_rst_n fab_rst_n}} continue
+  lappend data_inputs $port
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_case_analysis 0 [get_ports scan_en]
+set port_misses [dict create]
+foreach path [find_timing_paths -from $data_inputs -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0] {
+  # Key the register by its database name, which keeps the escapes that the
+  # timer's names drop
+  if {[catch {sta::sta_to_db_pin [get_property $path endpoint]} iterm] || $iterm eq "NULL"} continue
+  set name [[$iterm getInst] getName]
+  set slack [get_property $path slack]
+  if {![dict exists $port_misses $name] || $slack < [dict get $port_misses $name]} {
+    dict set port_misses $name $slack
+  }
+}
+puts "cts: [dict size $port_misses] registers miss hold from a data input"
+
+# The ungated tree's nets
+set ungated [dict create]
+foreach entry $tree_nets {
+  dict set ungated [[lindex $entry 0] getName] [lindex $entry 1]
+}
+
+# The branch of a register: walk up its clock net through buffers to a
+# clock gate, or to a buffer whose input is on the ungated tree. Returns the
+# clock input pin of the branch.
+proc branch_of {inst} {
+  global ungated
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver findITerm CLK]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set input [$driver findITerm A]
+    if {[dict exists $ungated [[$input getNet] getName]]} {
+      return $input
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The registers below a branch's clock input
+proc branch_registers {input} {
+  set registers {}
+  set queue [list [[$input getInst] getFirstOutput]]
+  while {[llength $queue]} {
+    set output [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        lappend queue [$inst getFirstOutput]
+      } elseif {[string match *DF* $master]} {
+        lappend registers [$inst getName]
+      }
+    }
+  }
+  return $registers
+}
+
+# Group the missing registers by branch
+set branches [dict create]
+dict for {name slack} $port_misses {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+  set input [branch_of $inst]
+  if {$input eq ""} continue
+  dict lappend branches [list [[$input getInst] getName] [[$input getMTerm] getName]] $slack
+}
+
+# A repeated clock wire on M5 costs about 0.4 ps a micron at SS (a BUFx12f
+# every 50 um or so), which counts into the arrival of a distant net
+set wire_ps_per_um 0.4
+set port_feed_file [open $out_dir/reports/6_1_port_feed.txt w]
+set moved 0
+set unmoved 0
+set mixed 0
+set mixed_misses 0
+dict for {key slacks} $branches {
+  lassign $key inst_name pin_name
+  set input [[$block findInst $inst_name] findITerm $pin_name]
+  set registers [llength [branch_registers $input]]
+  set missing [llength $slacks]
+  set worst [tcl::mathfunc::min {*}$slacks]
+  if {2 * $missing < $registers} {
+    incr mixed
+    incr mixed_misses $missing
+    continue
+  }
+  set input_net [$input getNet]
+  set input_arrival [dict get $ungated [$input_net getName]]
+  set wanted [expr {$input_arrival + $worst - 15.0}]
+  lassign [$input getAvgXY] found input_x input_y
+  set best ""
+  foreach entry $tree_nets {
+    lassign $entry candidate arrival x y
+    if {$candidate eq $input_net} continue
+    set distance [expr {abs($x - $input_x) + abs($y - $input_y)}]
+    set arrival [expr {$arrival + $wire_ps_per_um * $distance / double($dbu)}]
+    if {$arrival < $wanted - 25.0 || $arrival > $wanted} continue
+    if {$best eq "" || $distance < $best_distance} {
+      set best $entry
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    incr unmoved
+    puts [format "cts: branch %s (%d of %d registers, worst %.1f ps) has no tree net near %.1f ps" \
+      [join $key /] $missing $registers $worst $wanted]
+    continue
+  }
+  lassign $best parent arrival
+  puts $port_feed_file [list $inst_name $pin_name [$parent getName]]
+  puts [format "cts: branch %s (%d of %d registers, worst %.1f ps) to be fed from %s (%.1f ps for %.1f ps), %.1f um away" \
+    [join $key /] $missing $registers $worst [$parent getName] $arrival $input_arrival \
+    [expr {$best_distance / double($dbu)}]]
+  incr moved
+}
+close $port_feed_file
+puts "cts: $moved port-register branches to be fed earlier, $unmoved without a nearer net"
+puts "cts: $mixed branches left alone, where $mixed_misses registers miss among more that do not"
+
 write_db $out_dir/6_1_tree.odb

@@ -16,7 +16,8 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M6
 
 # Hang each slice's clock pin on the net chosen for it, through a buffer
-# beside that net's driver
+# beside the pin on the slice's west edge. The long wire is then the tree
+# net's, and its repeaters stay in the column.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set feed_file [open $out_dir/reports/6_1_slice_feed.txt]
 foreach line [split [string trim [read $feed_file]] "\n"] {
@@ -28,15 +29,65 @@ foreach line [split [string trim [read $feed_file]] "\n"] {
   $net setSigType CLOCK
   [$buffer findITerm A] connect [$block findNet $parent_name]
   [$buffer findITerm Y] connect $net
-  [[$block findInst $slice_name] findITerm $pin_name] connect $net
-  $buffer setLocation [expr {int($x + 2 * $dbu)}] [expr {int($y)}]
+  set slice_pin [[$block findInst $slice_name] findITerm $pin_name]
+  $slice_pin connect $net
+  lassign [$slice_pin getAvgXY] found pin_x pin_y
+  $buffer setLocation [expr {int($pin_x - 3 * $dbu)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
   puts "cts: $pin clocked by [$buffer getName] from $parent_name"
 }
 close $feed_file
 
-# Repeat the long wires to the slices
+# Feed the input-port registers' branches from the earlier nets chosen for
+# them
+set port_feed_file [open $out_dir/reports/6_1_port_feed.txt]
+foreach line [split [string trim [read $port_feed_file]] "\n"] {
+  if {$line eq ""} continue
+  lassign $line inst_name pin_name parent_name
+  set input [[$block findInst $inst_name] findITerm $pin_name]
+  $input disconnect
+  $input connect [$block findNet $parent_name]
+}
+close $port_feed_file
+
+# Repeat the long wires to the slices and the moved leaves
 repair_clock_nets
+
+# The repeaters follow the wire, which may cross a slice, and the legalizer
+# cannot reach a row from the middle of one. Move each cell whose centre lies
+# over a slice to the row beyond the nearer of its north and south edges.
+proc move_off_slices {} {
+  set block [ord::get_db_block]
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend slices [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst getPlacementStatus] eq "FIRM"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach slice $slices {
+      if {$x < [$slice xMin] || $x >= [$slice xMax] || $y < [$slice yMin] || $y >= [$slice yMax]} continue
+      if {$y - [$slice yMin] < [$slice yMax] - $y} {
+        set new_y [expr {[$slice yMin] - $row_height}]
+      } else {
+        set new_y [expr {[$slice yMax]}]
+      }
+      $inst setLocation [$box xMin] $new_y
+      puts "cts: [$inst getName] moved off a block to y [expr {$new_y / double([$block getDbUnitsPerMicron])}]"
+      incr moved
+      break
+    }
+  }
+  puts "cts: $moved cells moved off the blocks"
+}
+move_off_slices
 
 # Legalize the tree buffers, each in its fence
 join_fences

@@ -18,6 +18,19 @@ source $platform_dir/setRC.tcl
 # with every M8 track held back, so that M7 stays open over the slices and
 # no signal takes M8. The detailed router stops at M7.
 set_routing_layers -signal M2-M8 -clock M4-M6
+
+# Take the tree's non-default rules off. Where overflow remains after the
+# congestion iterations, the global router drops the rule of one clock net
+# and runs all its iterations again; with the tree roots of 117 clock gates
+# that went on for over an hour.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "route_global: non-default rules taken off $ndr_nets nets"
 set_global_routing_layer_adjustment M2-M6 0.10
 set_global_routing_layer_adjustment M7 0.05
 set_global_routing_layer_adjustment M8 1.0
