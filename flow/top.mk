@@ -5,11 +5,11 @@ TOP := $(BUILD)/aau_top
 TOP_FILES := flow/aau_top.files
 TOP_RTL := $(shell grep -v -e '^\s*\#' -e '^\s*$$' $(TOP_FILES))
 TOP_FLOORPLAN := STRIP_ROWS=36 CHANNEL_ROWS=17 EAST_MARGIN=4 ASPECT=1.4 BAND_WIDTH=54
-# The column holds the top's logic at about 30% of its rows. A target density
-# of 0.80 packed it into one clump, whose first detailed-routing pass left
-# 34,009 violations at half of the die; 0.55 spreads it over most of the
-# column with the same slack after placement (+10.5 ps against +10.0 ps).
-TOP_PLACE := PLACE_DENSITY=0.55
+# The column holds the top's logic at about 30% of its rows, which 0.80
+# packs into one clump. A trial at 0.55 spread it over most of the column at
+# the same placed slack, but global routing then overflowed by 3,960 (615 at
+# 0.80), over slice 3 below the north feedthrough station.
+TOP_PLACE := PLACE_DENSITY=0.80
 TOP_ENV := DESIGN=aau_top OUT_DIR=$(TOP) FILE_LIST=$(TOP_FILES) BLACKBOX=aau_slice \
   SDC_FILE=flow/aau_top.sdc SLICE_DIR=$(SLICE) $(TOP_FLOORPLAN) $(TOP_PLACE)
 TOP_SESSION := $(SESSION) flow/top_open.tcl $(SLICE)/aau_slice.lef $(SLICE)/aau_slice_slow.lib

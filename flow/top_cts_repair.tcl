@@ -38,19 +38,7 @@ foreach line [split [string trim [read $feed_file]] "\n"] {
 }
 close $feed_file
 
-# Feed the input-port registers' branches from the earlier nets chosen for
-# them
-set port_feed_file [open $out_dir/reports/6_1_port_feed.txt]
-foreach line [split [string trim [read $port_feed_file]] "\n"] {
-  if {$line eq ""} continue
-  lassign $line inst_name pin_name parent_name
-  set input [[$block findInst $inst_name] findITerm $pin_name]
-  $input disconnect
-  $input connect [$block findNet $parent_name]
-}
-close $port_feed_file
-
-# Repeat the long wires to the slices and the moved leaves
+# Repeat the long wires to the slices
 repair_clock_nets
 
 # The repeaters follow the wire, which may cross a slice, and the legalizer
