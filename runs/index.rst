@@ -202,6 +202,26 @@ own.
      - 296 (global route)
      - 0 router violations
      - 30,636 at global route, 179 cells new or resized
+   * - :doc:`top_full_pass` (trial: density 0.55, port branches fed early)
+     - aau_top
+     - ``5c0045b``
+     - global route; withdrawn
+     - -203.6 (global route, SS, before repair)
+     - -16,655.8
+     - -179.6 (SS), -202.8 (FF), not repaired
+     - 3,960
+     - not run
+     - 53,274 at the tree, 63.8%
+   * - :doc:`top_full_pass`
+     - aau_top
+     - ``8e1f0a7``
+     - global route; detailed route with at most 8 passes
+     - -16.9 (global route, SS)
+     - -43.7
+     - -192.8 (SS), -141.1 (FF), not repaired
+     - 0
+     - see the record
+     - 53,100, 63.7%
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`.

@@ -24,27 +24,28 @@ folder with a repair stage after routing (`runs/slice_repair_after_routing.rst`,
 `6b65cff`); its first run buffered a clock trunk; the second (`dcc26f7`)
 leaves clock nets alone and routed clean, with hold nearly met but setup at
 SS worse on six endpoints. Its full sign-off run is in the same record,
-with every miss in `signoff/pending`. The top is
-placed, has its clock trees and is globally routed at the frozen outline;
-its detailed routing had not ended when these figures were taken, so the top
-has no GDS yet and every layout and timing check of the top is open. The
-figures below name the run and the commit that gave them.
+with every miss in `signoff/pending`. The top's full pass
+(`runs/top_full_pass.rst`, `8e1f0a7`) is placed, has its clock trees and is
+globally routed at the frozen outline with no overflow; its hold is not
+repaired, and its detailed routing had not ended when these figures were
+taken, so the top has no GDS yet and every layout and timing check of the
+top is open. The figures below name the run and the commit that gave them.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, slice | 1.0 GHz at SS | routed, without repair: -57.0 ps at SS (TNS -296.9 ps); after the repair after routing: -145.3 ps on 6 endpoints (TNS -420.3 ps) | `runs/slice_repair_after_routing.rst`, `dcc26f7` |
-| core clock, top | 1.0 GHz at SS | global route, repaired: setup +7.4 ps at SS, TNS 0 | `runs/frozen_back_end.rst`, `74f849e` |
-| hold | met at SS and FF | slice routed: -46.3 ps at FF without repair, -13.3 ps on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top at global route: -276.9 ps at SS, not repaired (cause in the run record) | `runs/frozen_back_end.rst` |
+| core clock, top | 1.0 GHz at SS | global route, repaired: setup -16.9 ps at SS, TNS -43.7 ps | `runs/top_full_pass.rst`, `8e1f0a7` |
+| hold | met at SS and FF | slice routed: -46.3 ps at FF without repair, -13.3 ps on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top at global route: -192.8 ps at SS and -141.1 ps at FF, not repaired (cause in the run record) | `runs/top_full_pass.rst`, `8e1f0a7` |
 | throughput | at least 3,900 results per 1,000 cycles | 4,000 | workload run, `9c22384` |
 | hit latency | at most 12 cycles | 9 | workload run, `9c22384` |
 | feedthrough | exactly two cycles | every beat two cycles later, across core resets | feedthrough run, `9c22384` |
 | slice size | about 22,000 cells, `MISS_ENTRIES` 8 to 24 | 21,620 at synthesis, `MISS_ENTRIES` = 16 | `runs/slice_sizing.rst` |
 | top size | at most 48,000 cells (1.5 times 32,000) | 44,893 at synthesis | `runs/frozen_back_end.rst` |
 | scan | full scan, chains of at most 800 | slice 8 chains of 565 and 566; top 17 `core_clk` chains of 767 or 768 and one `fab_clk` chain of 98; all 50 chains shifted in simulation through the placed top and the routed slice | `sim/README.rst`, `runs/frozen_back_end.rst` |
-| SLVT share | at most 25% at each level | slice 0.9% (routed), top 2.8% (global route) | `runs/frozen_back_end.rst` |
+| SLVT share | at most 25% at each level | slice 0.9% (routed), top 3.2% (global route) | `runs/frozen_back_end.rst`, `runs/top_full_pass.rst` |
 | outline | 1.4:1 from 53% slice utilization at RTL freeze | 322.434 x 230.310 um (74,260 um2), 1.400:1; slice placed at 53.1% | `doc/plan.rst`, `runs/frozen_back_end.rst` |
 | channels | at most 12 um | 4.572 um | `runs/frozen_back_end.rst` |
-| layers | slice M1 to M6, top to M7, M8 and M9 for power | slice routed on M2 to M6 with no router violation; top globally routed on M2 to M7 | `runs/frozen_back_end.rst` |
+| layers | slice M1 to M6, top to M7, M8 and M9 for power | slice routed on M2 to M6 with no router violation; top globally routed on M2 to M7 with no overflow (`runs/top_full_pass.rst`) | `runs/frozen_back_end.rst` |
 | static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 1.20% on VDD, 1.06% on VSS (sign-off, slice after the repair after routing); top not run | `runs/slice_repair_after_routing.rst` |
 | four-state reset check | no control output unknown after reset | synthesized netlists and placed top with placed slice pass both reset orders; placed top with the routed slice netlist fails (open) | `sim/README.rst` |
 | coverage | at least 90% of lines and branches | top 99.73% and 99.47%, slice 100% and 99.69%, in CI | `make ci` |
@@ -60,8 +61,9 @@ shift of both levels' chains, the flat timing and rebuild scripts, and the
 top through global routing.
 
 Open: repair of the slice after routing (setup on six endpoints, hold on three, slew at four to six pins, port skew);
-the top's hold, which its clock tree misses at the input ports, its detailed
-routing, GDS and sign-off; flat timing on final data; the four-state check
+the top's hold, which its clock tree misses at the input ports (feeding the
+port registers' branches from earlier tree nets moved the misses to their
+successors and was withdrawn), its detailed routing, GDS and sign-off; flat timing on final data; the four-state check
 with the routed slice netlist. The directed cases that the reference model
 computes (`tests/cases/model_*`) are checked by its own tests but not read
 by the testbench.
