@@ -215,7 +215,7 @@ own.
    * - :doc:`top_full_pass`
      - aau_top
      - ``8e1f0a7``
-     - global route; detailed route with at most 8 passes
+     - global route; detailed route (one pass, see the record)
      - -16.9 (global route, SS)
      - -43.7
      - -192.8 (SS), -141.1 (FF), not repaired

@@ -119,4 +119,14 @@ Detailed routing started from this database at 12 threads with at most 8
 passes (``make DROUTE_END_ITER=8``), so that the pass ends in bounded time;
 whatever violations the router leaves are listed, not waived. Its first
 pass had 16,693 violations at 30% of the die after 11 minutes, in 24.5 GB.
+At 40%, after 19 minutes, the kernel stopped it for lack of memory (26 GB
+resident), while the slice's repair after routing (12 GB) and two runs of
+the project's checks shared the machine::
+
+    Out of memory: Killed process 14564 (openroad.bin) total-vm:28596564kB, anon-rss:26071968kB
+
+It was started again alone at 14 threads with a single pass
+(``make DROUTE_END_ITER=1``), so that the pass reaches a routed database,
+GDS and sign-off in the time left; the router's violations after that one
+pass are then the pass's routing misses.
 
