@@ -215,12 +215,12 @@ own.
    * - :doc:`top_full_pass`
      - aau_top
      - ``8e1f0a7``
-     - global route; detailed route (one pass, see the record)
+     - detailed route, bounded (``DROUTE_END_ITER=1``)
      - -16.9 (global route, SS)
      - -43.7
      - -192.8 (SS), -141.1 (FF), not repaired
      - 0
-     - see the record
+     - 23,996 after two passes (23,735 in the column, on M2 to M4)
      - 53,100, 63.7%
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in

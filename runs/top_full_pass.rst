@@ -130,3 +130,23 @@ It was started again alone at 14 threads with a single pass
 GDS and sign-off in the time left; the router's violations after that one
 pass are then the pass's routing misses.
 
+The restarted routing ran 4,860 s at 14 threads and peaked at 33 GB. With
+the bound of one, the router ran its initial pass (65,943 violations) and
+one repair pass (28,004), and left 23,996 violations in its report::
+
+    10000 Lef58EolKeepOut (the report's cap for one type)
+     4851 Short
+     3667 Metal Spacing
+     3345 Lef58SpacingEndOfLine
+     1225 Lef58CutSpacingTable
+      722 Recheck
+      183 Cut Short
+
+By place, 23,735 of them lie in the column, and by layer 10,776 on M2,
+7,187 on M3 and 3,697 on M4: they sit in the clump of logic that a density
+of 0.80 packs into the column, not over the slices (35) or in the east
+margin (66). The pass therefore needs both a lower local density in the
+column and a way into the north feedthrough station that does not overflow
+over slice 3, which the 0.55 trial showed. The routed database exists; the
+final database, GDS and sign-off of the top were not reached in this pass.
+

@@ -27,8 +27,9 @@ SS worse on six endpoints. Its full sign-off run is in the same record,
 with every miss in `signoff/pending`. The top's full pass
 (`runs/top_full_pass.rst`, `8e1f0a7`) is placed, has its clock trees and is
 globally routed at the frozen outline with no overflow; its hold is not
-repaired, and its detailed routing had not ended when these figures were
-taken, so the top has no GDS yet and every layout and timing check of the
+repaired, and its detailed routing, bounded to two passes, left 23,996
+violations, nearly all in the densely placed column on M2 to M4. The top
+has no final database or GDS yet, and every layout and timing check of the
 top is open. The figures below name the run and the commit that gave them.
 
 | target | specification | measured | run, commit |
@@ -45,7 +46,7 @@ top is open. The figures below name the run and the commit that gave them.
 | SLVT share | at most 25% at each level | slice 0.9% (routed), top 3.2% (global route) | `runs/frozen_back_end.rst`, `runs/top_full_pass.rst` |
 | outline | 1.4:1 from 53% slice utilization at RTL freeze | 322.434 x 230.310 um (74,260 um2), 1.400:1; slice placed at 53.1% | `doc/plan.rst`, `runs/frozen_back_end.rst` |
 | channels | at most 12 um | 4.572 um | `runs/frozen_back_end.rst` |
-| layers | slice M1 to M6, top to M7, M8 and M9 for power | slice routed on M2 to M6 with no router violation; top globally routed on M2 to M7 with no overflow (`runs/top_full_pass.rst`) | `runs/frozen_back_end.rst` |
+| layers | slice M1 to M6, top to M7, M8 and M9 for power | slice routed on M2 to M6 with no router violation; top globally routed on M2 to M7 with no overflow, and in detail with 23,996 violations left (`runs/top_full_pass.rst`) | `runs/frozen_back_end.rst` |
 | static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 1.20% on VDD, 1.06% on VSS (sign-off, slice after the repair after routing); top not run | `runs/slice_repair_after_routing.rst` |
 | four-state reset check | no control output unknown after reset | synthesized netlists and placed top with placed slice pass both reset orders; placed top with the routed slice netlist fails (open) | `sim/README.rst` |
 | coverage | at least 90% of lines and branches | top 99.73% and 99.47%, slice 100% and 99.69%, in CI | `make ci` |
