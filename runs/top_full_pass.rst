@@ -147,6 +147,34 @@ By place, 23,735 of them lie in the column, and by layer 10,776 on M2,
 of 0.80 packs into the column, not over the slices (35) or in the east
 margin (66). The pass therefore needs both a lower local density in the
 column and a way into the north feedthrough station that does not overflow
-over slice 3, which the 0.55 trial showed. The routed database exists; the
-final database, GDS and sign-off of the top were not reached in this pass.
+over slice 3, which the 0.55 trial showed.
+
+The final stage (``flow/top_finish.tcl``, run on this database by hand,
+since its ``make`` target would have rebuilt the slice) extracted the routed
+top and timed it at three corners; its own checks (placement, macros,
+supply pins, grid, antennas) pass, and the router's violations are counted
+apart::
+
+    final slow    setup wns -33.7 ps tns -147.2 ps hold wns -190.2 ps
+    final typical setup wns 111.7 ps tns   0.0 ps hold wns -161.7 ps
+    final fast    setup wns 164.9 ps tns   0.0 ps hold wns -144.1 ps
+    cells 172,691 with fill (taps and macros apart), SLVT 2.3%
+    router violations 23996, antenna nets 0
+
+The worst hold miss is still ``ft_in_ctrl[6]`` into
+``u_feedthrough.middle_ctrl[6]_reg``. ``flow/gds.py`` then wrote the top's
+first GDS (202 cells), with the slice's GDS from the same unrepaired routed
+slice merged in and the register files left empty, as the kit has no
+layout for them.
+
+.. image:: img/top_full_pass_routed.png
+   :width: 100%
+
+The routed top without its supply nets: the column's logic with its
+crowded centre, M7 over the slices, and the feedthrough stations in the
+strips.
+
+The top's sign-off run was not reached in this pass, nor flat timing, the
+scan shift and four-state checks on the final netlists, or ``make
+signoff`` from a clean build folder.
 

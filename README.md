@@ -28,9 +28,10 @@ with every miss in `signoff/pending`. The top's full pass
 (`runs/top_full_pass.rst`, `8e1f0a7`) is placed, has its clock trees and is
 globally routed at the frozen outline with no overflow; its hold is not
 repaired, and its detailed routing, bounded to two passes, left 23,996
-violations, nearly all in the densely placed column on M2 to M4. The top
-has no final database or GDS yet, and every layout and timing check of the
-top is open. The figures below name the run and the commit that gave them.
+violations, nearly all in the densely placed column on M2 to M4. Its
+final database and first GDS exist (extracted setup -33.7 ps at SS, hold
+-190.2 ps at SS and -144.1 ps at FF), but no sign-off run of the top has
+been made on them, so every layout and timing check of the top is open. The figures below name the run and the commit that gave them.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
