@@ -65,7 +65,7 @@ top through global routing.
 Open: repair of the slice after routing (setup on six endpoints, hold on three, slew at four to six pins, port skew);
 the top's hold, which its clock tree misses at the input ports (feeding the
 port registers' branches from earlier tree nets moved the misses to their
-successors and was withdrawn), its detailed routing, GDS and sign-off; flat timing on final data; the four-state check
+successors and was withdrawn), its detailed routing (23,996 violations left in the column) and its sign-off; flat timing on final data; the four-state check
 with the routed slice netlist. The directed cases that the reference model
 computes (`tests/cases/model_*`) are checked by its own tests but not read
 by the testbench.
