@@ -174,7 +174,17 @@ The routed top without its supply nets: the column's logic with its
 crowded centre, M7 over the slices, and the feedthrough stations in the
 strips.
 
-The top's sign-off run was not reached in this pass, nor flat timing, the
+A partial sign-off run, ``signoff run signoff/aau_top.toml --only slack``
+(14 cores, about 9 minutes), timed the final data in both modes, with the
+slice by its Liberty views and the register files by their typical views::
+
+    fail setup/func/SS: -0.033746 ns, u_order.take_last_reg/QN to u_order.classify_entry[11]_reg/D; 19 of 27655 endpoints miss, by 0.1472 ns in all
+    fail hold/func/SS: -0.17951 ns, ft_in_ctrl[6] to u_feedthrough.middle_ctrl[6]_reg/D; 3238 of 27648 endpoints miss
+    fail hold/func/FF: -0.13406 ns, ft_in_ctrl[6] to u_feedthrough.middle_ctrl[6]_reg/D; 5346 of 27648 endpoints miss
+    fail hold/shift/FF: -0.13406 ns, ft_in_ctrl[6] to u_feedthrough.middle_ctrl[6]_reg/D; 5346 of 27648 endpoints miss
+    SIGNOFF PARTIAL aau_top (not signed off): 0 passed; open: slack
+
+The top's full sign-off run was not reached in this pass, nor flat timing, the
 scan shift and four-state checks on the final netlists, or ``make
 signoff`` from a clean build folder.
 
