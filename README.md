@@ -36,8 +36,8 @@ been made on them, so every layout and timing check of the top is open. The figu
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, slice | 1.0 GHz at SS | routed, without repair: -57.0 ps at SS (TNS -296.9 ps); after the repair after routing: -145.3 ps on 6 endpoints (TNS -420.3 ps) | `runs/slice_repair_after_routing.rst`, `dcc26f7` |
-| core clock, top | 1.0 GHz at SS | global route, repaired: setup -16.9 ps at SS, TNS -43.7 ps | `runs/top_full_pass.rst`, `8e1f0a7` |
-| hold | met at SS and FF | slice routed: -46.3 ps at FF without repair, -13.3 ps on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top at global route: -192.8 ps at SS and -141.1 ps at FF, not repaired (cause in the run record) | `runs/top_full_pass.rst`, `8e1f0a7` |
+| core clock, top | 1.0 GHz at SS | final data of the full pass (partial sign-off run, router violations left): setup -33.7 ps at SS on 19 endpoints | `runs/top_full_pass.rst`, `8e1f0a7` |
+| hold | met at SS and FF | slice routed: -46.3 ps at FF without repair, -13.3 ps on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top final data (partial sign-off run): -179.5 ps at SS and -134.1 ps at FF, not repaired (cause in the run record) | `runs/top_full_pass.rst`, `8e1f0a7` |
 | throughput | at least 3,900 results per 1,000 cycles | 4,000 | workload run, `9c22384` |
 | hit latency | at most 12 cycles | 9 | workload run, `9c22384` |
 | feedthrough | exactly two cycles | every beat two cycles later, across core resets | feedthrough run, `9c22384` |
