@@ -5,11 +5,13 @@ TOP := $(BUILD)/aau_top
 TOP_FILES := flow/aau_top.files
 TOP_RTL := $(shell grep -v -e '^\s*\#' -e '^\s*$$' $(TOP_FILES))
 TOP_FLOORPLAN := STRIP_ROWS=36 CHANNEL_ROWS=17 EAST_MARGIN=4 ASPECT=1.4 BAND_WIDTH=54
-# The column holds the top's logic at about 30% of its rows, which 0.80
-# packs into one clump. A trial at 0.55 spread it over most of the column at
-# the same placed slack, but global routing then overflowed by 3,960 (615 at
-# 0.80), over slice 3 below the north feedthrough station.
-TOP_PLACE := PLACE_DENSITY=0.80
+# The column holds the top's logic at about 30% of its rows. At 0.80 the
+# placer packed it into one clump, where detailed routing left 23,996
+# violations on M2 to M4 after two passes; a trial at 0.55 (together with a
+# change of the tree) overflowed in global routing below the north
+# feedthrough station. 0.62 is the slice's density, at which the slice
+# routes with no violation.
+TOP_PLACE := PLACE_DENSITY=0.62
 TOP_ENV := DESIGN=aau_top OUT_DIR=$(TOP) FILE_LIST=$(TOP_FILES) BLACKBOX=aau_slice \
   SDC_FILE=flow/aau_top.sdc SLICE_DIR=$(SLICE) $(TOP_FLOORPLAN) $(TOP_PLACE)
 TOP_SESSION := $(SESSION) flow/top_open.tcl $(SLICE)/aau_slice.lef $(SLICE)/aau_slice_slow.lib

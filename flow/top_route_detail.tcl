@@ -14,10 +14,10 @@ foreach flavor {L R SL} {
 filler_placement $fill_cells
 global_connect
 
-# Route on M2 to M7, with M1 for pin access alone
+# Route on M2 to M7, with M1 for pin access alone, and the clock on M4 to M7
 # DROUTE_END_ITER bounds the router's passes, for a time-boxed run whose
 # leftover violations are then listed; unset, the router's own limit holds.
-set_routing_layers -signal M2-M7 -clock M4-M6
+set_routing_layers -signal M2-M7 -clock M4-M7
 set route_args [list -output_drc $out_dir/reports/6_3_route_drc.rpt -verbose 1]
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
   lappend route_args -droute_end_iter $::env(DROUTE_END_ITER)

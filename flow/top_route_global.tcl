@@ -17,7 +17,14 @@ source $platform_dir/setRC.tcl
 # onto M3 there (an overflow of 129,000). It is therefore given M8 as well,
 # with every M8 track held back, so that M7 stays open over the slices and
 # no signal takes M8. The detailed router stops at M7.
-set_routing_layers -signal M2-M8 -clock M4-M6
+#
+# The clock gets M7 as well. The tree runs along the channels and strips,
+# and a clock net that links two of them crosses a slice, whose blockages
+# close M4 to M6. On M4 to M6 alone such nets went round through the column
+# or the east margin: the wire to the north feedthrough station grew from
+# 145 um to about 260 um and took 157 ps, and the station's registers were
+# clocked 150 ps after the mean.
+set_routing_layers -signal M2-M8 -clock M4-M7
 
 # Take the tree's non-default rules off. Where overflow remains after the
 # congestion iterations, the global router drops the rule of one clock net
@@ -40,8 +47,11 @@ estimate_parasitics -global_routing
 write_corner_slacks $out_dir/reports/6_2_slack.txt route_global
 
 # Repair slew and setup at both corners on the global routes, with a setup
-# margin for detailed routing. Setup repair is bounded as in the tree stage,
-# and hold is left to the post-route repair.
+# margin for detailed routing. Setup repair is bounded as in the tree stage.
+# Hold is not repaired here. On this tree a repair on placement parasitics
+# took 24 minutes, added 17,844 hold buffers and still left -106.2 ps at SS
+# (runs/top_second_pass.rst), so the tree must first clock the feedthrough
+# stations' registers nearer the mean.
 repair_design -slew_margin 20 -cap_margin 10
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 0 -max_passes 5 -max_iterations 100 \
