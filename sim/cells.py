@@ -54,6 +54,10 @@ def write_models(path, delay):
 
 
 def prepare(path, netlists, models, delay=0.0, label="cells"):
+    # Refuse a delay below the models' 10 ps precision, which rounds to zero
+    if 0 < delay < 0.01:
+        print(f"{label}: a flop delay of {delay} ns is below the models' precision of 0.01 ns")
+        return True
     modelled = write_models(path, delay)
     used = collections.Counter()
     defined = set()

@@ -111,7 +111,8 @@ def main():
     parser.add_argument("--model", action="append", default=["rtl/fakeregfile_128x64.sv", "rtl/fakeregfile_64x64.sv"])
     parser.add_argument("--max-length", type=int, default=800)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--delay", type=float, default=0.001, help="delay of flop outputs in ns")
+    parser.add_argument("--delay", type=float, default=0.01,
+                        help="delay of flop outputs in ns, at least the models' precision of 10 ps")
     parser.add_argument("--out", default="build/verif/scan_shift")
     args = parser.parse_args()
 
@@ -153,7 +154,7 @@ def main():
     # Check that the kit's models cover every cell
     models = os.path.join(args.out, "cells.v")
     if cells.prepare(models, args.netlist, args.model, args.delay, "scan_shift"):
-        fail("the kit's models do not cover the netlist")
+        fail("the cell models could not be prepared")
 
     # Compile and shift
     bench = os.path.join(args.out, "scan_shift_tb.sv")

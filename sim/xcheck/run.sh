@@ -13,9 +13,10 @@ for file in "$top_netlist" "$slice_netlist"; do
 done
 
 # Check that the kit's models cover every cell, and delay flop outputs by
-# 1 ps, so that a clock tree of zero-delay buffers cannot race the data
+# 10 ps, the models' time precision, so that a clock tree of zero-delay
+# buffers cannot race the data
 if ! python3 sim/cells.py --out "$out/cells.v" --netlist "$top_netlist" --netlist "$slice_netlist" \
-    --model rtl/fakeregfile_128x64.sv --model rtl/fakeregfile_64x64.sv --delay 0.001 --label xcheck; then
+    --model rtl/fakeregfile_128x64.sv --model rtl/fakeregfile_64x64.sv --delay 0.01 --label xcheck; then
     echo "XCHECK FAIL"
     exit 1
 fi
