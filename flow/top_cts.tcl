@@ -116,6 +116,92 @@ foreach iterm $macro_clock_pins {
   hang_clock_pin $iterm [nearest_leaf_parent $iterm] macro
 }
 
+# Move each feedthrough station's ungated registers to a branch of their own
+# on the net that feeds the station's clock gates, three buffers deep like
+# the gated branches. The tree builder served them from a leaf buffer at the
+# end of a long wire from the register tree's third level and clocked them
+# 60 to 140 ps after the mean; on this branch they come within 40 ps of it
+# at the tree stage (runs/top_second_pass.rst).
+foreach station {north south} {
+  set feed ""
+  set registers {}
+  foreach inst [[$block findGroup ${station}_station] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name] && [string match *u_ft_${station}.g_group* [$inst getName]]} {
+      set feed [[$inst findITerm CLK] getNet]
+    } elseif {[string match SDF* $master_name]} {
+      set clock_pin [$inst findITerm CLK]
+      set net [$clock_pin getNet]
+      set gated 0
+      while {!$gated} {
+        set driver ""
+        foreach net_iterm [$net getITerms] {
+          if {[$net_iterm isOutputSignal]} {
+            set driver $net_iterm
+          }
+        }
+        if {$driver eq ""} break
+        if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set gated 1
+        } else {
+          set net [[[$driver getInst] findITerm A] getNet]
+        }
+      }
+      if {!$gated} {
+        lappend registers $clock_pin
+      }
+    }
+  }
+  if {$feed eq "" || ![llength $registers]} {
+    error "cts: no clock gate or no ungated register in the $station station"
+  }
+
+  # Chain three buffers at the registers' centre
+  set x 0
+  set y 0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $registers]}]
+  set y [expr {$y / [llength $registers]}]
+  set parent $feed
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_station_${station}_$stage]
+    set net [odb::dbNet_create $block clknet_station_${station}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x - 2 * $stage * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    set parent $net
+  }
+
+  # Move the registers, then remove the buffers left without a load
+  set old_nets {}
+  foreach iterm $registers {
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $parent
+  }
+  set removed 0
+  set old_nets [lsort -unique $old_nets]
+  while {[llength $old_nets]} {
+    set net [lindex $old_nets 0]
+    set old_nets [lrange $old_nets 1 end]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal] || [llength [$net getBTerms]]} continue
+    set driver [[lindex $iterms 0] getInst]
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend old_nets $input_net
+    incr removed
+  }
+  puts "cts: [llength $registers] ungated registers of the $station station fed from [$feed getName], $removed buffers removed"
+}
+
 # Choose where each slice's clock pin is fed. It must see the edge earlier
 # than the top's registers by the slice's own insertion delay at SS, so that
 # the registers of both levels see it together. The pin gets a buffer of its
