@@ -4,9 +4,9 @@ Runs
 Each row is one run of the flow. Timing is setup and hold at SS with the
 functional SDC (5% derates, 10% on the register files, 30 ps setup and 10 ps
 hold uncertainty), with ideal clocks up to detailed placement and
-propagated clocks from the clock tree on, where FF is given for hold. No run
-has reached a routed database yet, so DRC counts are the detailed router's
-own.
+propagated clocks from the clock tree on, where FF is given for hold. DRC
+counts are the detailed router's own; the kit's deck runs in sign-off, whose
+results are in the records.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +222,26 @@ own.
      - 0
      - 23,996 after two passes (23,735 in the column, on M2 to M4)
      - 53,100, 63.7%
+   * - :doc:`top_second_pass` (trial: repeaters every 60 um on the tree)
+     - aau_top
+     - ``5bc9673`` with ``repair_clock_nets -max_wire_length 60``
+     - clock tree; withdrawn
+     - -54.5 (tree, SS, after setup repair)
+     - -5,035.9
+     - -185.2 (SS), -112.1 (FF); hold repair stopped at 11,775 buffers
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`top_second_pass`
+     - aau_top
+     - ``5bc9673``
+     - detailed route, bounded (``DROUTE_END_ITER=10``), final, GDS
+     - -76.0 (final, SS)
+     - -1,476.9
+     - -283.4 (SS), -215.6 (FF), not repaired
+     - 2 (global route)
+     - 5 router violations
+     - 53,263 at global route, 63.8%
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`.

@@ -24,51 +24,59 @@ folder with a repair stage after routing (`runs/slice_repair_after_routing.rst`,
 `6b65cff`); its first run buffered a clock trunk; the second (`dcc26f7`)
 leaves clock nets alone and routed clean, with hold nearly met but setup at
 SS worse on six endpoints. Its full sign-off run is in the same record,
-with every miss in `signoff/pending`. The top's full pass
-(`runs/top_full_pass.rst`, `8e1f0a7`) is placed, has its clock trees and is
-globally routed at the frozen outline with no overflow; its hold is not
-repaired, and its detailed routing, bounded to two passes, left 23,996
-violations, nearly all in the densely placed column on M2 to M4. Its
-final database and first GDS exist (extracted setup -33.7 ps at SS, hold
--190.2 ps at SS and -144.1 ps at FF), but no sign-off run of the top has
-been made on them, so every layout and timing check of the top is open. The figures below name the run and the commit that gave them.
+with every miss in `signoff/pending`. The top's second pass
+(`runs/top_second_pass.rst`, `5bc9673`) spreads the column at the slice's
+density and routes the clock on M4 to M7: it routes in detail with 5
+router violations left after a bound of 10 passes (23,996 in the full pass),
+and has a final database and GDS. Its extracted setup is -76.0 ps at SS and
+its hold -283.4 ps at SS and -215.6 ps at FF; hold is not repaired, because
+the tree clocks the feedthrough stations' ungated registers up to 140 ps
+after the mean (the change that moves them, `c9e6f28`, has not been through
+a pass yet). The top's timing and layout checks have been run on it; the
+other sign-off checks of the top have not. The figures below name the run and the commit that gave them.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, slice | 1.0 GHz at SS | routed, without repair: -57.0 ps at SS (TNS -296.9 ps); after the repair after routing: -145.3 ps on 6 endpoints (TNS -420.3 ps) | `runs/slice_repair_after_routing.rst`, `dcc26f7` |
-| core clock, top | 1.0 GHz at SS | final data of the full pass (partial sign-off run, router violations left): setup -33.7 ps at SS on 19 endpoints | `runs/top_full_pass.rst`, `8e1f0a7` |
-| hold | met at SS and FF | slice routed: -46.3 ps at FF without repair, -13.3 ps on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top final data (partial sign-off run): -179.5 ps at SS and -134.1 ps at FF, not repaired (cause in the run record) | `runs/top_full_pass.rst`, `8e1f0a7` |
+| core clock, top | 1.0 GHz at SS | second pass, final data (sign-off run of the timing and layout checks, 5 router violations left): setup -76.0 ps at SS on 64 endpoints | `runs/top_second_pass.rst`, `5bc9673` |
+| hold | met at SS and FF | slice routed: -46.3 ps at FF without repair, -13.3 ps on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top second pass, final data (sign-off run): -283.4 ps at SS and -215.6 ps at FF, not repaired (cause and the change that follows in the run record) | `runs/top_second_pass.rst`, `5bc9673` |
 | throughput | at least 3,900 results per 1,000 cycles | 4,000 | workload run, `9c22384` |
 | hit latency | at most 12 cycles | 9 | workload run, `9c22384` |
 | feedthrough | exactly two cycles | every beat two cycles later, across core resets | feedthrough run, `9c22384` |
 | slice size | about 22,000 cells, `MISS_ENTRIES` 8 to 24 | 21,620 at synthesis, `MISS_ENTRIES` = 16 | `runs/slice_sizing.rst` |
 | top size | at most 48,000 cells (1.5 times 32,000) | 44,893 at synthesis | `runs/frozen_back_end.rst` |
-| scan | full scan, chains of at most 800 | slice 8 chains of 565 and 566; top 17 `core_clk` chains of 767 or 768 and one `fab_clk` chain of 98; all 50 chains shifted in simulation through the placed top and the routed slice | `sim/README.rst`, `runs/frozen_back_end.rst` |
-| SLVT share | at most 25% at each level | slice 0.9% (routed), top 3.2% (global route) | `runs/frozen_back_end.rst`, `runs/top_full_pass.rst` |
+| scan | full scan, chains of at most 800 | slice 8 chains of 565 and 566; top 17 `core_clk` chains of 767 or 768 and one `fab_clk` chain of 98; all 50 chains shifted in simulation through the final netlists of the top's second pass and the routed slice | `sim/README.rst`, `runs/top_second_pass.rst` |
+| SLVT share | at most 25% at each level | slice 0.9% (routed), top 2.5% (second pass, final) | `runs/frozen_back_end.rst`, `runs/top_second_pass.rst` |
 | outline | 1.4:1 from 53% slice utilization at RTL freeze | 322.434 x 230.310 um (74,260 um2), 1.400:1; slice placed at 53.1% | `doc/plan.rst`, `runs/frozen_back_end.rst` |
 | channels | at most 12 um | 4.572 um | `runs/frozen_back_end.rst` |
-| layers | slice M1 to M6, top to M7, M8 and M9 for power | slice routed on M2 to M6 with no router violation; top globally routed on M2 to M7 with no overflow, and in detail with 23,996 violations left (`runs/top_full_pass.rst`) | `runs/frozen_back_end.rst` |
+| layers | slice M1 to M6, top to M7, M8 and M9 for power | slice routed on M2 to M6 with no router violation; top routed on M2 to M7 with 5 router violations left after a bound of 10 passes (`runs/top_second_pass.rst`) | `runs/frozen_back_end.rst`, `5bc9673` |
 | static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 1.20% on VDD, 1.06% on VSS (sign-off, slice after the repair after routing); top not run | `runs/slice_repair_after_routing.rst` |
-| four-state reset check | no control output unknown after reset | synthesized netlists and placed top with placed slice pass both reset orders; placed top with the routed slice netlist fails (open) | `sim/README.rst` |
+| four-state reset check | no control output unknown after reset | final netlists of the top's second pass and the routed slice pass both reset orders | `runs/top_second_pass.rst`, `b6de715` |
 | coverage | at least 90% of lines and branches | top 99.73% and 99.47%, slice 100% and 99.69%, in CI | `make ci` |
-| flat timing | both corners, no budget relaxed | not run on final data: the top has no routed database yet | `flow/flat.mk` |
-| sign-off | `SIGNOFF PASS` at both levels | slice after the repair after routing (`dcc26f7`): `SIGNOFF OPEN`, 23 checks pass (DRC, LVS, equivalence, gate-level bench and mutants among them), misses in slack, clocks, electrical and IR, all in `signoff/pending` (`runs/slice_repair_after_routing.rst`); top: lock, design, bench, coverage and mutants pass in CI, the rest open | `runs/frozen_back_end.rst` |
+| flat timing | both corners, no budget relaxed | final data of the top's second pass with the routed slice: setup -76.0 ps at SS, hold -283.4 ps at SS and -215.6 ps at FF in both modes (fails) | `runs/top_second_pass.rst`, `5bc9673` |
+| sign-off | `SIGNOFF PASS` at both levels | slice after the repair after routing (`dcc26f7`): `SIGNOFF OPEN`, 23 checks pass (DRC, LVS, equivalence, gate-level bench and mutants among them), misses in slack, clocks, electrical and IR, all in `signoff/pending` (`runs/slice_repair_after_routing.rst`); top: lock, design, bench, coverage and mutants pass in CI; on the second pass's final data placement, macros, grid, antenna, corners and parasitics pass, and slack and electrical are open (`runs/top_second_pass.rst`); the rest not run | `runs/frozen_back_end.rst` |
 
 Closed: the specification and plan (`doc/`), the Murphi models of the
 ordering protocol and the slice pipeline, the reference model and its
 directed cases, the RTL of both levels at full size and its freeze, the
 testbench's eleven runs, mutants and coverage of both levels, the outline at
 RTL freeze, the slice's flow to GDS and views at that outline, the scan
-shift of both levels' chains, the flat timing and rebuild scripts, and the
-top through global routing.
+shift of every chain and the four-state check on final netlists, the flat
+timing and rebuild scripts, and the top's flow to GDS with its placement,
+macros, grid, antennas, corners and parasitics passing sign-off.
 
-Open: repair of the slice after routing (setup on six endpoints, hold on three, slew at four to six pins, port skew);
-the top's hold, which its clock tree misses at the input ports (feeding the
-port registers' branches from earlier tree nets moved the misses to their
-successors and was withdrawn), its detailed routing (23,996 violations left in the column) and its sign-off; flat timing on final data; the four-state check
-with the routed slice netlist. The directed cases that the reference model
-computes (`tests/cases/model_*`) are checked by its own tests but not read
-by the testbench.
+Open: repair of the slice after routing (setup on six endpoints, hold on
+three, slew at four to six pins, port skew) and its IR share; the top's
+hold, with the tree clocking the stations' ungated registers late (the
+change in the tree stage, `c9e6f28`, awaits a pass) and every input that
+reaches a register directly needing about 90 ps of delay at SS; the top's
+setup on clock-gate enables, the slew of the feedthrough links routed
+through the east margin, its last 5 router violations and the rest of its
+sign-off; flat timing, which fails on the same hold misses; and `make
+signoff` from a clean build folder, which takes longer than a working
+session (the slice and the top each need about four hours). The directed
+cases that the reference model computes (`tests/cases/model_*`) are checked
+by its own tests but not read by the testbench.
 
 ## Using the repository
 
