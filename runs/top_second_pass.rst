@@ -202,12 +202,15 @@ Sign-off of the timing and layout checks
 placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``
 (14 cores) on the final data. Placement, macros, grid, antenna, corners and
 parasitics pass; their rows in ``signoff/pending`` were removed, as the
-command asks. Open::
+command asks. The routing check (1,969 s) finds the router's five
+violations and nothing else. Open::
 
     fail setup/func/SS: -0.075995 ns, u_order.classify_entry[1]_reg/QN to u_dispatch.u_pre_gate.u_icg/ENA; 64 of 27655 endpoints miss, by 1.477 ns in all
     fail hold/func/SS: -0.28341 ns, ft_out_data[407]_reg/QN to ft_out_ctrl[0]_reg/SI; 2743 of 27648 endpoints miss
     fail hold/func/FF: -0.21562 ns, ft_out_data[407]_reg/QN to ft_out_ctrl[0]_reg/SI; 4059 of 27648 endpoints miss
     fail slew/func/SS: 361 pins over; worst ft_out_data[386]_reg/D 1.364 ns (at most 0.32)
+    fail rules/Metal_Spacing/M2: 3 ... inst:u_slice2 and u_feedthrough.middle_data[361] at 318.445 154.827 um
+    fail rules/Metal_Spacing/M6: 1, rules/Lef58SpacingEndOfLine/M6: 1 ... u_feedthrough.middle_data[393] at 318.445 138.000 um
 
 Setup misses are on clock-gate enables, whose gates the tree clocks early.
 The worst hold miss is the shift path into the north station's ungated

@@ -54,7 +54,7 @@ other sign-off checks of the top have not. The figures below name the run and th
 | four-state reset check | no control output unknown after reset | final netlists of the top's second pass and the routed slice pass both reset orders | `runs/top_second_pass.rst`, `b6de715` |
 | coverage | at least 90% of lines and branches | top 99.73% and 99.47%, slice 100% and 99.69%, in CI | `make ci` |
 | flat timing | both corners, no budget relaxed | final data of the top's second pass with the routed slice: setup -76.0 ps at SS, hold -283.4 ps at SS and -215.6 ps at FF in both modes (fails) | `runs/top_second_pass.rst`, `5bc9673` |
-| sign-off | `SIGNOFF PASS` at both levels | slice after the repair after routing (`dcc26f7`): `SIGNOFF OPEN`, 23 checks pass (DRC, LVS, equivalence, gate-level bench and mutants among them), misses in slack, clocks, electrical and IR, all in `signoff/pending` (`runs/slice_repair_after_routing.rst`); top: lock, design, bench, coverage and mutants pass in CI; on the second pass's final data placement, macros, grid, antenna, corners and parasitics pass, and slack and electrical are open (`runs/top_second_pass.rst`); the rest not run | `runs/frozen_back_end.rst` |
+| sign-off | `SIGNOFF PASS` at both levels | slice after the repair after routing (`dcc26f7`): `SIGNOFF OPEN`, 23 checks pass (DRC, LVS, equivalence, gate-level bench and mutants among them), misses in slack, clocks, electrical and IR, all in `signoff/pending` (`runs/slice_repair_after_routing.rst`); top: lock, design, bench, coverage and mutants pass in CI; on the second pass's final data placement, macros, grid, antenna, corners and parasitics pass, and slack, electrical and routing (the 5 router violations) are open (`runs/top_second_pass.rst`); the rest not run | `runs/frozen_back_end.rst` |
 
 Closed: the specification and plan (`doc/`), the Murphi models of the
 ordering protocol and the slice pipeline, the reference model and its
