@@ -203,7 +203,9 @@ placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical
 (14 cores) on the final data. Placement, macros, grid, antenna, corners and
 parasitics pass; their rows in ``signoff/pending`` were removed, as the
 command asks. The routing check (1,969 s) finds the router's five
-violations and nothing else. Open::
+violations and nothing else. The clocks, sdc, constrained and exceptions
+checks had not reported after 50 minutes when this record was written.
+Open::
 
     fail setup/func/SS: -0.075995 ns, u_order.classify_entry[1]_reg/QN to u_dispatch.u_pre_gate.u_icg/ENA; 64 of 27655 endpoints miss, by 1.477 ns in all
     fail hold/func/SS: -0.28341 ns, ft_out_data[407]_reg/QN to ft_out_ctrl[0]_reg/SI; 2743 of 27648 endpoints miss

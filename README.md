@@ -32,8 +32,9 @@ and has a final database and GDS. Its extracted setup is -76.0 ps at SS and
 its hold -283.4 ps at SS and -215.6 ps at FF; hold is not repaired, because
 the tree clocks the feedthrough stations' ungated registers up to 140 ps
 after the mean (the change that moves them, `c9e6f28`, has not been through
-a pass yet). The top's timing and layout checks have been run on it; the
-other sign-off checks of the top have not. The figures below name the run and the commit that gave them.
+a pass yet). Most of the top's timing and layout checks have been run on
+it (clocks, constraints and exceptions had not reported at this commit);
+the other sign-off checks of the top have not. The figures below name the run and the commit that gave them.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
