@@ -243,10 +243,39 @@ slice:
       SS      464.6     514.7        -101.3    37.9       157.1
       FF      290.9     331.7        -88.4     38.4       154.0
 
-Not run on this pass: the remaining sign-off checks of the top (function,
-logic, power, IR, DRC, LVS), and the repair of the slice, whose repair
-stage was started again and stopped at 5 router violations to free memory
-for the top's detailed routing.
+Sign-off checks run later on the same data
+------------------------------------------
+
+The run of the clock checks above was stopped with its session. Three
+later runs on the same final data, at 2 to 6 cores beside the next pass:
+
+- ``--only sdc,constrained,exceptions,clocks,structure,crossings``: sdc,
+  constrained and exceptions pass. Their audits run one corner and mode at a
+  time, single-threaded, and took 7,945 s. Structure and crossings failed on
+  entries that the configuration lacked (149 constant outputs, 8 unread
+  inputs, 154 crossings). The entries were added (``5ec4538``), and a run of
+  ``--only structure,crossings`` then passes both.
+- ``--only equiv,rtl,gatesim,power,ir``: equivalence, the RTL comparison,
+  the netlist simulations and power pass. IR fails.
+- Clocks fails on port skew and on one clock pin's slew::
+
+      fail port_skew/func/SS/core_clk: 0.25576 ns (at most 0.05), ft_out_ctrl[3]_reg/CLK at 0.6873, mean 0.4316; 100 of 1969 port registers over
+      fail port_skew/func/FF/core_clk: 0.20419 ns (at most 0.05), ft_out_ctrl[3]_reg/CLK at 0.4759, mean 0.2717; 133 of 1969 port registers over
+      fail slew/func/TT: 91.397 ps (at most 60), u_core_regs.busy_reg[2]_reg/CLK; 1 of 13150 pins over
+
+- IR::
+
+      fail drop/VDD: 2.9563 % (at most 2), 20.7 mV at u_counter_ram.u_macro (124.168, 149.808)
+      fail drop/VSS: 2.884 % (at most 2), 20.2 mV at u_order_ram1.u_macro (124.168, 117.744)
+
+The port skew is the stations' ungated registers, which ``c9e6f28`` moves
+to the mean. The worst drop lies at the column's register files, on the
+column's east side. Its path through the grid has not been analysed yet.
+With the slice's 1.20%, the drop totals 4.16% against 3%.
+
+Not run on this pass: DRC and LVS of the top, and the repair of the slice,
+whose repair stage was started again and stopped at 5 router violations to
+free memory for the top's detailed routing.
 
 Open
 ----
@@ -258,3 +287,4 @@ Open
   their slew and the five router violations there.
 - A flat slice clock: the slices' registers come 50 ps after the top's at
   SS.
+- IR drop at the column's register files (2.96% against the top's 2.0%).
