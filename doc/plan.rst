@@ -347,7 +347,7 @@ Strips, channels and margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A feedthrough station has 544 scan registers, or 198 µm². Spread along the
-54 µm band in a 10 µm strip it has 540 µm² and sits near 37% before its
+80 µm band in a 10 µm strip it has 800 µm² and sits near 24% before its
 clock gates and buffers. The strips are about 10 µm high for that reason,
 and they run from the column to the east edge.
 
@@ -370,10 +370,13 @@ about 1.6 µm, or 25 of the 125 tracks in 8 µm. The bits therefore need
 544 / 100 x 8 = 43.5 µm of band. The global router also holds back a share
 of every track for vias and pin access, 5% on M7, and a first trial route
 of a 45 µm band had too few tracks left, so it spread the bits over the
-slices and overflowed there by 129,000 on M3. The band is 54 µm wide, which
-leaves about 15% of its tracks free. It is centred on the slices' eastern
-half, from 244.46 to 298.46 µm east of the AAU's west edge, and each station
-is spread along it in its strip.
+slices and overflowed there by 129,000 on M3. A 54 µm band routed without
+overflow, but the bits then filled about 85% of its free tracks, and the
+detailed router moved 157 of the 544 bits off M7 into the east margin and
+the channels on M2 to M6, where their slew reached 1.36 ns at SS. The band
+is therefore 80 µm wide, so that the bits fill about 57% of its free tracks.
+It is centred on the slices' eastern half, from 231.44 to 311.42 µm east of
+the AAU's west edge, and each station is spread along it in its strip.
 
 The M7 segment between the stations is about 210 µm long. At the kit's M7
 resistance and capacitance (12.5 Ω and 0.147 fF a micron) it has 2.6 kΩ and
@@ -401,7 +404,7 @@ channels            187.92 x 4.57       130.52, 59.12 and
                                         130.52, 166.55
 north strip         191.92 x 10.05      130.52, 220.26
 east margin         4.00 x 210.28       318.44, 9.98
-feedthrough band    54 x 230.31         244.46, 0
+feedthrough band    80 x 230.31         231.44, 0
 ==================  ==================  ===================
 
 The outline is 322.434 x 230.310 µm, or 74,260 µm². The strips and the

@@ -9,7 +9,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_layout import core_utilization, region_box  # noqa: E402
+from check_layout import core_utilization  # noqa: E402
 
 STAGES = ("5_place_detail", "6_1_cts", "6_2_route_global", "6_3_route_detail", "6_final")
 designs = []
@@ -77,6 +77,21 @@ def channels(top):
         width = um(upper.getBBox().yMin() - lower.getBBox().yMax(), top)
         yield (f"channel between {lower.getName()} and {upper.getName()} {width:.3f} um, limit 12 um",
                0 <= width <= 12.0)
+
+
+def band_box(block):
+    """The feedthrough band: the floorplan's box of each station fence, which
+    the routing stage flanks with a box on either side"""
+    boxes = []
+    for name in ("south_station", "north_station"):
+        region = block.findRegion(name)
+        if region is None or not region.getBoundaries():
+            return None
+        by_x = sorted(region.getBoundaries(), key=lambda box: box.xMin())
+        middle = by_x[len(by_x) // 2]
+        boxes.append((middle.xMin(), middle.yMin(), middle.xMax(), middle.yMax()))
+    return (max(box[0] for box in boxes), min(box[1] for box in boxes),
+            min(box[2] for box in boxes), max(box[3] for box in boxes))
 
 
 def slvt_share(block, level):
@@ -189,7 +204,7 @@ def pin_orders(top, out_dir):
     yield f"feedthrough inputs in bit order west to east: {'yes' if in_order else 'no'}", bool(south) and in_order
     yield (f"feedthrough outputs over their inputs {matched} of {len(south)} bits, {len(north)} outputs",
            bool(south) and matched == len(south) == len(north))
-    band = region_box(top, ("south_station", "north_station"))
+    band = band_box(top)
     if band is None:
         yield "feedthrough band: no station regions in the top", False
     else:

@@ -41,40 +41,7 @@ close $feed_file
 # Repeat the long wires to the slices
 repair_clock_nets
 
-# The repeaters follow the wire, which may cross a slice, and the legalizer
-# cannot reach a row from the middle of one. Move each cell whose centre lies
-# over a slice to the row beyond the nearer of its north and south edges.
-proc move_off_slices {} {
-  set block [ord::get_db_block]
-  set row_height [[lindex [$block getRows] 0] getBBox]
-  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-  set slices {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend slices [$inst getBBox]
-    }
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst getPlacementStatus] eq "FIRM"} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach slice $slices {
-      if {$x < [$slice xMin] || $x >= [$slice xMax] || $y < [$slice yMin] || $y >= [$slice yMax]} continue
-      if {$y - [$slice yMin] < [$slice yMax] - $y} {
-        set new_y [expr {[$slice yMin] - $row_height}]
-      } else {
-        set new_y [expr {[$slice yMax]}]
-      }
-      $inst setLocation [$box xMin] $new_y
-      puts "cts: [$inst getName] moved off a block to y [expr {$new_y / double([$block getDbUnitsPerMicron])}]"
-      incr moved
-      break
-    }
-  }
-  puts "cts: $moved cells moved off the blocks"
-}
+# Move the repeaters that lie over a slice to the nearer row beyond it
 move_off_slices
 
 # Legalize the tree buffers, each in its fence
@@ -94,11 +61,21 @@ unset_case_analysis [get_ports scan_en]
 # Repair setup at both corners. Repair swaps and sizes cells on the worst
 # endpoint in bounded passes: a full repair had not ended after 20 minutes,
 # and with the pass limit or buffering moves this OpenROAD stops on an
-# assertion in repairEndpoint. Hold is left to the post-route repair: the
-# tree misses it by up to 169 ps on 7,300 endpoints, and a repair here had
-# not ended after 15 minutes.
+# assertion in repairEndpoint.
 repair_timing -setup -setup_margin 20 -repair_tns 0 -max_passes 5 -max_iterations 100 \
   -sequence "unbuffer,vt_swap,sizeup" -skip_last_gasp
+
+# Repair hold at both corners, with the kit's hold buffers freed for this
+# repair alone. Every input port needs about 90 ps at SS, since its
+# register's early clock arrives 79 ps before the late one under the 5%
+# derates. The margin covers the change from placement to routed parasitics.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
+set_dont_use $hold_cells
+
+# Legalize the repairs
+move_off_slices
 join_fences
 detailed_placement
 global_connect

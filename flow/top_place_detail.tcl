@@ -60,7 +60,9 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 5 -max_repairs_per_pass 200 \
   -skip_gate_cloning -skip_pin_swap
 
-# Give each fence the new buffers inside it, then legalize
+# Move new buffers off the slices, give each fence the new buffers inside
+# it, then legalize
+move_off_slices
 join_fences
 detailed_placement
 optimize_mirroring

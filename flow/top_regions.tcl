@@ -27,6 +27,71 @@ proc join_fences {} {
   puts "regions: $joined cells joined their fence"
 }
 
+# A repeater or repair buffer follows its wire, which may cross a slice, and
+# the legalizer cannot reach a row from the middle of one. Move each cell
+# whose centre lies over a slice to the row beyond the nearer of its north
+# and south edges.
+proc move_off_slices {} {
+  set block [ord::get_db_block]
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend slices [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst getPlacementStatus] eq "FIRM"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach slice $slices {
+      if {$x < [$slice xMin] || $x >= [$slice xMax] || $y < [$slice yMin] || $y >= [$slice yMax]} continue
+      if {$y - [$slice yMin] < [$slice yMax] - $y} {
+        set new_y [expr {[$slice yMin] - $row_height}]
+      } else {
+        set new_y [expr {[$slice yMax]}]
+      }
+      $inst setLocation [$box xMin] $new_y
+      puts "regions: [$inst getName] moved off a block to y [expr {$new_y / double([$block getDbUnitsPerMicron])}]"
+      incr moved
+      break
+    }
+  }
+  puts "regions: $moved cells moved off the blocks"
+}
+
+# Widen each feedthrough station's fence to its strip's full length over the
+# slices. The fences are sized for the station registers, and the hold
+# buffers of the feedthrough inputs filled the south one to 78% at the tree
+# stage, after which the next legalization found no site for a register
+# (DPL-0017). The east margin's end cells stay outside.
+proc widen_station_fences {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set west [$core xMax]
+  set east [$core xMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "aau_slice"} {
+      set west [expr {min($west, [[$inst getBBox] xMin])}]
+      set east [expr {max($east, [[$inst getBBox] xMax])}]
+    }
+  }
+  foreach name {south_station north_station} {
+    set region [$block findRegion $name]
+    set box [lindex [$region getBoundaries] 0]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    odb::dbBox_create $region $west $y0 $x0 $y1
+    odb::dbBox_create $region $x1 $y0 $east $y1
+    puts "regions: $name widened to [expr {double($east - $west) / [$block getDbUnitsPerMicron]}] um"
+  }
+}
+
 # List the top's regions as name and box in DBU, from the slices' places,
 # the fences and the core
 proc top_regions {} {

@@ -9,6 +9,7 @@ read_db $out_dir/6_1_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 file delete $out_dir/reports/6_2_slack.txt
+widen_station_fences
 source $platform_dir/setRC.tcl
 
 # Route signals on M2 to M7 and the clock on M4 to M6. The global router
@@ -46,20 +47,22 @@ global_route -congestion_report_file $out_dir/reports/6_2_congestion.rpt -conges
 estimate_parasitics -global_routing
 write_corner_slacks $out_dir/reports/6_2_slack.txt route_global
 
-# Repair slew and setup at both corners on the global routes, with a setup
-# margin for detailed routing. Setup repair is bounded as in the tree stage.
-# Hold is not repaired here. On this tree a repair on placement parasitics
-# took 24 minutes, added 17,844 hold buffers and still left -106.2 ps at SS
-# (runs/top_second_pass.rst), so the tree must first clock the feedthrough
-# stations' registers nearer the mean.
+# Repair slew, setup and then hold at both corners on the global routes, with
+# margins for detailed routing. Setup repair is bounded as in the tree stage.
+# Hold repair here finishes what the tree stage left on placement parasitics.
 repair_design -slew_margin 20 -cap_margin 10
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 0 -max_passes 5 -max_iterations 100 \
   -sequence "unbuffer,vt_swap,sizeup" -skip_last_gasp
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the repair and route the nets that legalizing moved
 global_route -start_incremental
+move_off_slices
 join_fences
 detailed_placement
 global_route -end_incremental -allow_congestion -verbose \
