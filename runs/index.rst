@@ -242,6 +242,26 @@ results are in the records.
      - 2 (global route)
      - 5 router violations
      - 53,263 at global route, 63.8%
+   * - :doc:`top_third_pass` (tree stage)
+     - aau_top
+     - ``91d4ffc``
+     - clock tree, setup and hold repair
+     - -63.3 (SS)
+     - -446.5
+     - -37.6 (SS), -49.5 (FF), 19,519 hold buffers
+     - not run
+     - not run
+     - 72,722, 65.7%
+   * - :doc:`top_third_pass` (global route, second run)
+     - aau_top
+     - ``91d4ffc`` with the station fences to the core's east edge
+     - global route, repair; stopped by the placement check (two end cells in a fence)
+     - -37.7 (SS)
+     - -86.0
+     - -23.7 (SS), -62.6 (FF)
+     - 110
+     - not run
+     - not recorded
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`.

@@ -1,0 +1,117 @@
+Top: third pass, a wider feedthrough band and hold repair
+=========================================================
+
+This pass starts again from the top's floorplan with the changes that the
+second pass (:doc:`top_second_pass`) called for: the tree stage's feed of
+the feedthrough stations' ungated registers (``c9e6f28``), hold repair at
+the tree and global-route stages, and a wider feedthrough band. The slice
+views are those of the second pass. The flow is that of ``91d4ffc``. Runs
+use 12 threads.
+
+Why the band was widened
+------------------------
+
+In the second pass, 358 of the 361 slew misses at SS were the D pins of the
+north station's registers, that is the feedthrough links between the
+stations. A walk of the routed links' wires on the final database found:
+
+======================================  =====
+links                                   544
+with less than 50 µm on M7              112
+reaching the east margin (x > 318.4)    170
+with at least 180 µm on M7              387
+of which over the 320 ps slew limit     203
+======================================  =====
+
+The links that left M7 all start in the eastern 20 µm of the 54 µm band
+(x = 280 to 300 µm): of the 187 links there, 112 had almost no M7. At
+mid-height (y = 120 µm) the links that stayed on M7 were spread from
+x = 150 to 320 µm, far outside the band, a sign that the band's own tracks
+ran short. The band's 54 µm give about 640 M7
+tracks after the straps and the router's 5% reserve, and the 544 links took
+85% of them. The band is now 80 µm wide (231.44 to 311.42 µm), where they
+take about 57%, and the pin order for the neighbouring teams follows it
+(``doc/pins/pins_feedthrough.txt``).
+
+The wider band will not meet the slew limit on every link by itself: 203 of
+the links that did run on M7 also broke it, with a median of 422 ps at SS.
+One of them (``middle_ctrl[10]``, 212 µm on M7) has 3.4 kΩ and 45 fF in
+sign-off's extraction, against the 2.6 kΩ and 31 fF that the plan estimates
+from the kit's layer values.
+
+Placement and clock tree
+------------------------
+
+::
+
+    floorplan: feedthrough band from 231.444 to 311.418 um
+    floorplan: south_station fence 1096 cells, 23.8% of its area
+    floorplan: north_station fence 1096 cells, 23.6% of its area
+
+The first detailed placement stopped on a repair buffer that the legalizer
+could not place (``DPL-0036`` on ``wire13957``). Buffers that the repair puts
+over a slice are now moved to the nearer row beyond it before legalizing, as
+the tree stage already did with its repeaters; the procedure moved to
+``flow/top_regions.tcl``. The second try placed 50,538 cells at 63.0%, with
+setup +20.4 ps.
+
+At the tree stage the ungated station registers now hang on their station's
+clock-gate net. Hold before repair is -103.4 ps at SS and -79.0 ps at FF,
+against -204.7 and -137.8 ps in the second pass. Setup and then hold were
+repaired at both corners on placement parasitics, with a hold margin of
+10 ps (1,735 s for the stage)::
+
+    [INFO RSZ-0046] Found 9837 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -131.931 | -125057.188 | d2d_tx_flit[482]_reg/SI
+        final |       0 |   19519 |            0 |    +3.0% | -50.003 | -3473.296 | u_ingress.slot_select[11]_reg/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+    cts_repaired slow setup wns -63.3 ps tns -446.5 ps hold wns -37.6 ps
+    cts_repaired fast setup wns 155.3 ps tns 0.0 ps hold wns -49.5 ps
+
+The repair added 19,519 buffers, 72,722 cells and 65.7% in all. The worst
+hold miss left is a scan path inside the ingress buffer, whose two
+registers the tree clocks 107 ps apart at FF (227.3 and 334.5 ps). The
+south station's fence held 5,100 cells at 77.9%, most of them the hold
+buffers of the feedthrough inputs.
+
+Global routing
+--------------
+
+The first global-route run stopped in legalizing after its repairs::
+
+    [ERROR DPL-0017] cannot place instance u_feedthrough.middle_data\[361\]_reg.
+
+The south station's fence was full. From global routing on, each station's
+fence spans its strip over the slices (130.52 to 318.44 µm). The second run
+then legalized, but the check of the placement failed on two end cells of
+the east margin's rows, which the widened fence covered (``DPL-0033``);
+``make`` deleted its database. Its figures, from the log:
+
+========================================  ============  ============
+global route                              before repair after repair
+========================================  ============  ============
+setup WNS at SS (ps)                      -107.0        -37.7
+setup TNS at SS (ps)                      -1,768.6      -86.0
+hold WNS at SS (ps)                       -84.0         -23.7
+hold WNS at FF (ps)                       -106.6        -62.6
+overflow                                  87            110
+wirelength (µm)                           988,734       1,008,383
+========================================  ============  ============
+
+The hold repair found 949 endpoints and added 1,414 buffers, after which the
+router's estimate showed +5.0 ps. Legalizing into the wider fences then
+moved the new buffers and their neighbours, and hold at FF fell back to
+-62.6 ps. The fences now end at the slices' east edge, and the third run of
+the stage was started.
+
+Open
+----
+
+- The third global-route run, detailed routing, the final stage and
+  sign-off of this pass.
+- Hold lost in legalizing after the global-route repair (+5.0 to -62.6 ps
+  at FF), and the 19,519 hold buffers of the tree stage, mostly on inputs.
+- The feedthrough links' slew, which the wider band alone is not expected
+  to meet.
+- Setup on clock-gate enables, and the overflow of 110 on M6 after repair.

@@ -29,18 +29,24 @@ with every miss in `signoff/pending`. The top's second pass
 density and routes the clock on M4 to M7: it routes in detail with 5
 router violations left after a bound of 10 passes (23,996 in the full pass),
 and has a final database and GDS. Its extracted setup is -76.0 ps at SS and
-its hold -283.4 ps at SS and -215.6 ps at FF; hold is not repaired, because
-the tree clocks the feedthrough stations' ungated registers up to 140 ps
-after the mean (the change that moves them, `c9e6f28`, has not been through
-a pass yet). Most of the top's timing and layout checks have been run on
-it (clocks, constraints and exceptions had not reported at this commit);
-the other sign-off checks of the top have not. The figures below name the run and the commit that gave them.
+its hold -283.4 ps at SS and -215.6 ps at FF, unrepaired. Sign-off has
+run all its timing checks and most of the others on that final data: sdc,
+constrained, exceptions, structure, crossings, equivalence, the RTL
+comparison, the netlist simulations and power pass, and slack, clocks,
+electrical, routing and IR (2.96% against the top's 2.0%) are open. The
+top's third pass (`runs/top_third_pass.rst`, `91d4ffc`) widens the
+feedthrough band from 54 to 80 um, because the router took 157 of the 544
+links off M7, and repairs hold at the tree and global-route stages: after
+the tree stage hold is -37.6 ps at SS and -49.5 ps at FF (from -103.4 and
+-79.0 ps before repair). Its global-route stage was running again at this
+commit, after two stops in legalizing; its detailed routing has not been
+run. The figures below name the run and the commit that gave them.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, slice | 1.0 GHz at SS | routed, without repair: -57.0 ps at SS (TNS -296.9 ps); after the repair after routing: -145.3 ps on 6 endpoints (TNS -420.3 ps) | `runs/slice_repair_after_routing.rst`, `dcc26f7` |
 | core clock, top | 1.0 GHz at SS | second pass, final data (sign-off run of the timing and layout checks, 5 router violations left): setup -76.0 ps at SS on 64 endpoints | `runs/top_second_pass.rst`, `5bc9673` |
-| hold | met at SS and FF | slice routed: -46.3 ps at FF without repair, -13.3 ps on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top second pass, final data (sign-off run): -283.4 ps at SS and -215.6 ps at FF, not repaired (cause and the change that follows in the run record) | `runs/top_second_pass.rst`, `5bc9673` |
+| hold | met at SS and FF | slice routed: -46.3 ps at FF without repair, -13.3 ps on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top second pass, final data (sign-off run): -283.4 ps at SS and -215.6 ps at FF, not repaired; top third pass after the tree stage's repair: -37.6 ps at SS and -49.5 ps at FF (`runs/top_third_pass.rst`, `91d4ffc`) | `runs/top_second_pass.rst`, `5bc9673` |
 | throughput | at least 3,900 results per 1,000 cycles | 4,000 | workload run, `9c22384` |
 | hit latency | at most 12 cycles | 9 | workload run, `9c22384` |
 | feedthrough | exactly two cycles | every beat two cycles later, across core resets | feedthrough run, `9c22384` |
@@ -51,11 +57,11 @@ the other sign-off checks of the top have not. The figures below name the run an
 | outline | 1.4:1 from 53% slice utilization at RTL freeze | 322.434 x 230.310 um (74,260 um2), 1.400:1; slice placed at 53.1% | `doc/plan.rst`, `runs/frozen_back_end.rst` |
 | channels | at most 12 um | 4.572 um | `runs/frozen_back_end.rst` |
 | layers | slice M1 to M6, top to M7, M8 and M9 for power | slice routed on M2 to M6 with no router violation; top routed on M2 to M7 with 5 router violations left after a bound of 10 passes (`runs/top_second_pass.rst`) | `runs/frozen_back_end.rst`, `5bc9673` |
-| static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 1.20% on VDD, 1.06% on VSS (sign-off, slice after the repair after routing); top not run | `runs/slice_repair_after_routing.rst` |
+| static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 1.20% on VDD, 1.06% on VSS (sign-off, slice after the repair after routing); top 2.96% on VDD, 2.88% on VSS (sign-off, second pass); 4.16% in all | `runs/slice_repair_after_routing.rst`, `runs/top_second_pass.rst` |
 | four-state reset check | no control output unknown after reset | final netlists of the top's second pass and the routed slice pass both reset orders | `runs/top_second_pass.rst`, `b6de715` |
 | coverage | at least 90% of lines and branches | top 99.73% and 99.47%, slice 100% and 99.69%, in CI | `make ci` |
 | flat timing | both corners, no budget relaxed | final data of the top's second pass with the routed slice: setup -76.0 ps at SS, hold -283.4 ps at SS and -215.6 ps at FF in both modes (fails) | `runs/top_second_pass.rst`, `5bc9673` |
-| sign-off | `SIGNOFF PASS` at both levels | slice after the repair after routing (`dcc26f7`): `SIGNOFF OPEN`, 23 checks pass (DRC, LVS, equivalence, gate-level bench and mutants among them), misses in slack, clocks, electrical and IR, all in `signoff/pending` (`runs/slice_repair_after_routing.rst`); top: lock, design, bench, coverage and mutants pass in CI; on the second pass's final data placement, macros, grid, antenna, corners and parasitics pass, and slack, electrical and routing (the 5 router violations) are open (`runs/top_second_pass.rst`); the rest not run | `runs/frozen_back_end.rst` |
+| sign-off | `SIGNOFF PASS` at both levels | slice after the repair after routing (`dcc26f7`): `SIGNOFF OPEN`, 23 checks pass (DRC, LVS, equivalence, gate-level bench and mutants among them), misses in slack, clocks, electrical and IR, all in `signoff/pending` (`runs/slice_repair_after_routing.rst`); top: lock, design, bench, coverage and mutants pass in CI; on the second pass's final data placement, macros, grid, antenna, corners, parasitics, sdc, constrained, exceptions, structure, crossings, equiv, rtl, gatesim and power pass, and slack, clocks, electrical, routing (the 5 router violations) and IR are open (`runs/top_second_pass.rst`); size, DRC, LVS and the project group (rebuilt, levels, goals, faults, record) not run on the top | `runs/frozen_back_end.rst` |
 
 Closed: the specification and plan (`doc/`), the Murphi models of the
 ordering protocol and the slice pipeline, the reference model and its
@@ -64,18 +70,19 @@ testbench's eleven runs, mutants and coverage of both levels, the outline at
 RTL freeze, the slice's flow to GDS and views at that outline, the scan
 shift of every chain and the four-state check on final netlists, the flat
 timing and rebuild scripts, and the top's flow to GDS with its placement,
-macros, grid, antennas, corners and parasitics passing sign-off.
+macros, grid, antennas, corners, parasitics, constraints, exceptions,
+structure, crossings, equivalence, netlist simulations and power passing
+sign-off.
 
 Open: repair of the slice after routing (setup on six endpoints, hold on
 three, slew at four to six pins, port skew) and its IR share; the top's
-hold, with the tree clocking the stations' ungated registers late (the
-change in the tree stage, `c9e6f28`, awaits a pass) and every input that
-reaches a register directly needing about 90 ps of delay at SS; the top's
-setup on clock-gate enables, the slew of the feedthrough links routed
-through the east margin, its last 5 router violations and the rest of its
-sign-off; flat timing, which fails on the same hold misses; and `make
-signoff` from a clean build folder, which takes longer than a working
-session (the slice and the top each need about four hours). The directed
+third pass from its global-route stage on (detailed routing, final stage,
+sign-off), with hold lost in legalizing after the global-route repair and
+19,519 hold buffers from the tree stage; the top's setup on clock-gate
+enables, the slew of the feedthrough links, its IR drop at the column's
+register files, its DRC and LVS; flat timing, which fails on the same hold
+misses; and `make signoff` from a clean build folder, which takes longer
+than a working session (the slice and the top each need about four hours). The directed
 cases that the reference model computes (`tests/cases/model_*`) are checked
 by its own tests but not read by the testbench.
 
