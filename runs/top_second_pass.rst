@@ -270,7 +270,11 @@ later runs on the same final data, at 2 to 6 cores beside the next pass:
 
 The port skew is the stations' ungated registers, which ``c9e6f28`` moves
 to the mean. The worst drop lies at the column's register files, on the
-column's east side. Its path through the grid has not been analysed yet.
+column's east side. The drop on VDD, taken per 20 um square from the
+sign-off run's voltage table, rises across the column from about 0.5% at
+its west edge to 2.0 to 3.0% at its east side (x = 100 to 130 um, y = 80 to
+160 um), and stays under 0.6% over the slices and strips. The column's own
+grid therefore sets the drop, with the register files' 2.5 mW each on top.
 With the slice's 1.20%, the drop totals 4.16% against 3%.
 
 Not run on this pass: DRC and LVS of the top, and the repair of the slice,
