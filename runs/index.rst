@@ -262,6 +262,16 @@ results are in the records.
      - 110
      - not run
      - not recorded
+   * - :doc:`top_third_pass` (global route, third run)
+     - aau_top
+     - ``91d4ffc``
+     - global route, repair
+     - -37.7 (SS)
+     - -85.9
+     - -39.6 (SS), -79.8 (FF)
+     - 111
+     - not run
+     - 74,180, 65.9%
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`.

@@ -102,16 +102,24 @@ wirelength (µm)                           988,734       1,008,383
 The hold repair found 949 endpoints and added 1,414 buffers, after which the
 router's estimate showed +5.0 ps. Legalizing into the wider fences then
 moved the new buffers and their neighbours, and hold at FF fell back to
--62.6 ps. The fences now end at the slices' east edge, and the third run of
-the stage was started.
+-62.6 ps. The fences now end at the slices' east edge. The third run of the
+stage (4,264 s) passed its checks and wrote its database::
+
+    route_global_repaired slow setup wns -37.7 ps tns -85.9 ps hold wns -39.6 ps
+    route_global_repaired fast setup wns 94.5 ps tns 0.0 ps hold wns -79.8 ps
+
+It has 74,180 cells at 65.9% (SLVT 2.6%) and an overflow of 111 after its
+repairs. Its hold repair again reached +5.0 ps on the router's estimate
+before legalizing, and the same legalizing left -79.8 ps at FF. Detailed
+routing was started on it and stopped unfinished.
 
 Open
 ----
 
-- The third global-route run, detailed routing, the final stage and
-  sign-off of this pass.
-- Hold lost in legalizing after the global-route repair (+5.0 to -62.6 ps
-  at FF), and the 19,519 hold buffers of the tree stage, mostly on inputs.
+- Detailed routing, the final stage and sign-off of this pass.
+- Hold lost in legalizing after the global-route repair (+5.0 to -79.8 ps
+  at FF, cause not yet read from the paths), and the 19,519 hold buffers of
+  the tree stage, mostly on inputs.
 - The feedthrough links' slew, which the wider band alone is not expected
   to meet.
 - Setup on clock-gate enables, and the overflow of 110 on M6 after repair.

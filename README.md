@@ -38,9 +38,9 @@ top's third pass (`runs/top_third_pass.rst`, `91d4ffc`) widens the
 feedthrough band from 54 to 80 um, because the router took 157 of the 544
 links off M7, and repairs hold at the tree and global-route stages: after
 the tree stage hold is -37.6 ps at SS and -49.5 ps at FF (from -103.4 and
--79.0 ps before repair). Its global-route stage was running again at this
-commit, after two stops in legalizing; its detailed routing has not been
-run. The figures below name the run and the commit that gave them.
+-79.0 ps before repair). Its global-route stage passed on the third run
+(setup -37.7 ps at SS, hold -39.6 ps at SS and -79.8 ps at FF after the
+repair's legalizing); its detailed routing has not been run. The figures below name the run and the commit that gave them.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
