@@ -11,7 +11,7 @@ from openroad import Design, Tech
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_layout import core_utilization  # noqa: E402
 
-STAGES = ("5_place_detail", "6_1_cts", "6_2_route_global", "6_3_route_detail", "6_final")
+STAGES = ("5_place_detail", "6_1_cts", "6_2_route_global", "6_3_route_detail", "6_4_eco", "6_final")
 designs = []
 
 

@@ -2,8 +2,10 @@
 
 # Read every corner's views, with the slice views at the top
 set corners {slow typical fast}
-if {[info exists ::env(SLICE_DIR)]} {
+set top [info exists ::env(SLICE_DIR)]
+if {$top} {
   source flow/top_corners.tcl
+  source flow/top_regions.tcl
 } else {
   source flow/corners.tcl
 }
@@ -132,8 +134,16 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [footprint [$inst getMaster]]
 }
 
-# Remove the fill and start incremental routing
+# Remove the fill and start incremental routing. The top's global router
+# gets M8 with every track held back, as in its global-route stage, or it
+# would close M7 over the slices and move the feedthrough off it.
 remove_fillers
+if {$top} {
+  set_routing_layers -signal M2-M8 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M6 0.10
+  set_global_routing_layer_adjustment M7 0.05
+  set_global_routing_layer_adjustment M8 1.0
+}
 global_route -start_incremental
 
 # Give the slow register clock pins of each clock net a buffer among them.
@@ -183,8 +193,11 @@ tee -variable slew_report -quiet [list report_check_types -max_slew -violators]
 set slow_nets {}
 foreach line [split $slew_report "\n"] {
   if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin_name]} {
-    set net [get_nets -of_objects [get_pins $pin_name]]
-    if {[[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"} continue
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} continue
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch]} continue
     if {[lsearch -exact $slow_nets $net] < 0} {
       lappend slow_nets $net
     }
@@ -206,11 +219,44 @@ estimate_changed_nets
 # shift paths get hold repair too. The kit's hold buffers are freed for the
 # hold repair alone.
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin 20 -repair_tns 100
+if {$top} {
+  repair_timing -setup -setup_margin 20 -repair_tns 0 -max_passes 5 -max_iterations 100 \
+    -sequence "unbuffer,vt_swap,sizeup" -skip_last_gasp
+} else {
+  repair_timing -setup -setup_margin 20 -repair_tns 100
+}
 estimate_changed_nets
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -verbose
+
+# Delay each feedthrough link that still breaks hold at its north register,
+# where the tree clocks the north station later than the south one. Repair
+# skips the links, which are kept free of repeaters, and a hold buffer beside
+# the register leaves the long wire with one load. One buffer adds about
+# 100 ps at FF, and the links keep over 150 ps of setup slack.
+if {$top} {
+  est::set_parasitics_src placement
+  set link_buffers 0
+  foreach inst [[$block findGroup north_station] getInsts] {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL" || ![[$data getNet] isDoNotTouch]} continue
+    set pin [get_pins [$data getName]]
+    for {set count 0} {$count < 3 && [get_property $pin slack_min] < 5 && [get_property $pin slack_max] > 150} {incr count} {
+      set net [$data getNet]
+      set keep [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      lassign [$data getAvgXY] found x y
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_link_hold_$link_buffers
+      $net setDoNotTouch $keep
+      est::estimate_parasitic_net [get_nets [$net getName]]
+      est::estimate_parasitic_net [get_nets -of_objects $pin]
+      incr link_buffers
+    }
+  }
+  puts "eco: $link_buffers hold buffers on feedthrough links"
+}
 set_dont_use $hold_cells
 estimate_changed_nets
 set_case_analysis 0 [get_ports scan_en]
@@ -231,8 +277,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $changed new or resized cells"
-if {[llength [$block getRegions]]} {
-  source flow/top_regions.tcl
+if {$top} {
+  move_off_slices
   join_fences
 }
 detailed_placement
@@ -257,7 +303,8 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $rerouted] nets to route again"
 
-# Route the changed nets globally
+# Route the changed nets globally, then in detail on the detailed router's
+# layers
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $out_dir/reports/6_4_congestion.rpt
 
@@ -271,14 +318,24 @@ foreach flavor {L R SL} {
 }
 filler_placement $fill_cells
 global_connect
+if {$top} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
 
 # Route in detail. A pin beside a new cell can lose its access point and
 # stop the router (DRT-1231), on a net that was not changed, so that net's
 # wires are destroyed as well and the router runs again.
+# DROUTE_END_ITER, when set, bounds the router's passes, as in the routing
+# stage.
 set drc_report $out_dir/reports/6_4_route_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1]
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(DROUTE_END_ITER)
+  puts "eco: at most $::env(DROUTE_END_ITER) passes"
+}
 for {set attempt 1} {1} {incr attempt} {
   file delete $drc_report
-  if {![catch {tee -variable route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
+  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
     break
   }
   set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]

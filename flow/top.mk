@@ -122,10 +122,20 @@ $(TOP)/6_3_route_detail.odb: $(TOP)/6_3_route_detail.stamp
 	$(call run,$(TOP_ENV) DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/top_route_detail.tcl,6_3_route_detail)
 	@tail -1 $(TOP)/logs/6_3_route_detail.log
 
+# Top repair on the extracted routes, and routing of the changes
+eco-top: $(TOP)/6_4_eco.odb
+
+$(TOP)/6_4_eco.stamp: $(TOP)/6_3_route_detail.odb flow/eco.tcl flow/aau_top.sdc $(TOP_CORNER_SESSION) FORCE
+	$(call stamp,DROUTE_END_ITER=$(DROUTE_END_ITER))
+
+$(TOP)/6_4_eco.odb: $(TOP)/6_4_eco.stamp
+	$(call run,$(TOP_ENV) DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/eco.tcl,6_4_eco)
+	@cat $(TOP)/reports/6_4_slack.txt
+
 # Top final database, netlist and GDS
 final-top: $(TOP)/6_final.gds
 
-$(TOP)/6_final.stamp: $(TOP)/6_3_route_detail.odb flow/top_finish.tcl flow/aau_top.sdc $(TOP_CORNER_SESSION) FORCE
+$(TOP)/6_final.stamp: $(TOP)/6_4_eco.odb flow/top_finish.tcl flow/aau_top.sdc $(TOP_CORNER_SESSION) FORCE
 	$(call stamp,)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp

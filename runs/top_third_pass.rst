@@ -113,13 +113,106 @@ repairs. Its hold repair again reached +5.0 ps on the router's estimate
 before legalizing, and the same legalizing left -79.8 ps at FF. Detailed
 routing was started on it and stopped unfinished.
 
+Hold after global routing
+-------------------------
+
+The misses of the global-route database were read at FF with the router's
+estimate. Two endpoints fail, both feedthrough links into the north
+station, which are kept free of repeaters and so are skipped by the hold
+repair::
+
+    ft_out_data[238]_reg/D (SDFHx1_ASAP7_75t_L)  446.8  367.1  -79.8 (VIOLATED)
+    ft_out_data[248]_reg/D (SDFHx1_ASAP7_75t_L)  447.3  446.2   -1.1 (VIOLATED)
+    ft_out_data[226]_reg/D (SDFHx1_ASAP7_75t_L)  447.0  450.3    3.3 (MET)
+
+Both misses are on nets that the repair may not change, so the +5.0 ps of
+its progress table did not cover them, and legalizing is not the cause. The tree clocks the north station's
+gated registers 174 ps after the south station's at FF (448.5 against
+274.6 ps). Its branch to the north strip runs from the column through two
+repair buffers over channels and the last slice, 71.4 and 115.7 ps of wire
+at FF, with 348.6 ps of slew at the input of ``clkbuf_leaf_18_core_clk``.
+Link 238 is one of the shortest, so its data comes back first.
+
+The repair after routing (``flow/eco.tcl``, now also the top's stage
+``6_4_eco``) therefore puts one ``HB4xp67`` beside the north register of
+each link that still misses hold, where the long wire keeps a single load.
+On the global-route database this gave::
+
+    ft_out_data[238]_reg/D hold -79.773186 setup 804.318298
+    ft_out_data[238]_reg/D after 1: hold 41.996380 setup 619.957336
+    linkhold slow hold 7.6 setup -37.7
+    linkhold fast hold 5.0 setup 94.5
+
+with four buffers. The north station's late clock remains, and it is the
+cause of the port skew of the stations' registers as well.
+
+Feedthrough link slew
+---------------------
+
+On the global-route database 268 of the 543 links break 320 ps at their
+north register at SS. A larger driver in place of the ``INVx4`` was timed
+on the same routes:
+
+==========  ===============  ===============  ===================
+driver      links over 320   mean slew (ps)   hold WNS SS / FF
+==========  ===============  ===============  ===================
+INVx4       268              not measured     -39.6 / -79.8
+INVx8       232              334.4            -50.5 / -84.3
+INVx11      228              328.4            -46.8 / -82.0
+INVx13      226              326.3            -43.8 / -80.4
+==========  ===============  ===============  ===================
+
+The wire, not the driver, sets the slew, so the drivers were not changed. A
+repeater in a channel halfway along each link is the fix for the next pass.
+
+Detailed routing
+----------------
+
+Detailed routing of the global-route database, bounded at 8 passes with 14
+threads, took 9,556 s (peak 38.1 GB) and left 2,622 violations::
+
+    [INFO DRT-0199]   Number of violations = 58860.
+    [INFO DRT-0199]   Number of violations = 24133.
+    [INFO DRT-0199]   Number of violations = 21511.
+    [INFO DRT-0199]   Number of violations = 5419.
+    [INFO DRT-0199]   Number of violations = 3402.
+    [INFO DRT-0199]   Number of violations = 3084.
+    [INFO DRT-0199]   Number of violations = 2918.
+    route_detail: 2622 violations left
+
+The second pass left 5. Of the 2,622, 2,494 lie in the south strip between
+x = 260 and 320 µm (end-of-line keep-out 1,037, shorts 895, end-of-line
+spacing 227, metal spacing 211, cut spacing 198). That is the south
+station, and its rows under the band are 80 to 82% full:
+
+=================  =====  =====================================================
+x (µm), y 0 to 10  cells  largest groups
+=================  =====  =====================================================
+230 to 250         1,111  609 BUFx2, 221 HB4xp67, 127 INVx4, 121 SDFHx1 (61%)
+250 to 270         1,520  793 BUFx2, 420 HB4xp67, 137 SDFHx1, 133 INVx4 (81%)
+270 to 290         1,590  980 BUFx2, 296 HB4xp67, 139 INVx4, 136 SDFHx1 (82%)
+290 to 310         1,555  1,052 BUFx2, 182 HB4xp67, 144 INVx4, 142 SDFHx1 (80%)
+=================  =====  =====================================================
+
+The north strip, with the same 544 registers, is 15% full. The difference
+is the hold buffers of the ``ft_in_*`` inputs, about 3,800 BUFx2 and 1,100
+HB4xp67, which the tree stage added. The input budgets count from the mean
+clock arrival, with a minimum delay of 0 outside, and on the tree stage's
+database the south station's registers are clocked 91 ps after that mean at
+FF (``u_feedthrough.middle_data[100]_reg/CLK`` at 371.3 ps against
+279.9 ps), so every input missed hold before repair::
+
+    ft_in_data[100] to u_feedthrough.middle_data[100]_reg/D
+    fast  -94.3  slack (VIOLATED)
+    slow -114.3  slack (VIOLATED)
+ The next pass must clock the stations
+at the mean arrival, or spread their input buffers, before routing.
+
 Open
 ----
 
 - Detailed routing, the final stage and sign-off of this pass.
-- Hold lost in legalizing after the global-route repair (+5.0 to -79.8 ps
-  at FF, cause not yet read from the paths), and the 19,519 hold buffers of
-  the tree stage, mostly on inputs.
-- The feedthrough links' slew, which the wider band alone is not expected
-  to meet.
+- The north station's late clock branch (174 ps after the south station's
+  at FF), and the 19,519 hold buffers of the tree stage, mostly on inputs.
+- The feedthrough links' slew, which needs a repeater on each link.
 - Setup on clock-gate enables, and the overflow of 110 on M6 after repair.

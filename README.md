@@ -95,7 +95,7 @@ by its own tests but not read by the testbench.
 | `make abstract-slice` | the slice's abstract LEF and Liberty views for the top |
 | `make place-top` | top synthesis, floorplan, scan swap, power grid, placement and chains |
 | `make cts-slice`, `make route-slice`, `make views-slice` | the slice's clock tree, routing, and its GDS and views |
-| `make cts-top`, `make route-top`, `make final-top` | the top's clock tree, routing and GDS |
+| `make cts-top`, `make route-top`, `make eco-top`, `make final-top` | the top's clock tree, routing, repair after routing and GDS |
 | `make flat-timing` | timing across both levels' final netlists and parasitics, both modes at SS and FF |
 | `make signoff` | every level rebuilt to GDS, the sign-off command on each, and the project's own checks |
 | `make xcheck`, `make xcheck-final` | the four-state reset check on the synthesized or final netlists (Icarus) |
