@@ -272,6 +272,26 @@ results are in the records.
      - 111
      - not run
      - 74,180, 65.9%
+   * - :doc:`top_third_pass` (detailed route)
+     - aau_top
+     - ``91d4ffc``
+     - detailed route, 8 passes; extracted
+     - -77.0 (SS)
+     - -407.6
+     - -30.5 (SS), -65.9 (FF)
+     - none
+     - 2,622
+     - 74,180 and fill
+   * - :doc:`top_third_pass` (repair after routing)
+     - aau_top
+     - ``b23f876``
+     - repair and legalizing; its routing stopped after one pass
+     - -40.7 (SS), estimate
+     - -123.7
+     - +13.1 (SS), +5.0 (FF), estimate
+     - 5
+     - 13,543 after one pass
+     - 74,481 (301 new)
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`.

@@ -208,10 +208,42 @@ FF (``u_feedthrough.middle_data[100]_reg/CLK`` at 371.3 ps against
  The next pass must clock the stations
 at the mean arrival, or spread their input buffers, before routing.
 
+Repair after routing
+--------------------
+
+The new stage ``6_4_eco`` ran on the routed database. Its first run
+stopped in the loop that buffers slow signal nets, which looked nets up by
+their escaped names; the second run looks them up through the timer.
+Extraction and the repairs gave::
+
+    eco_before slow setup wns -77.0 ps tns -407.6 ps hold wns -30.5 ps
+    eco_before fast setup wns 92.2 ps tns 0.0 ps hold wns -65.9 ps
+    [INFO RSZ-0051] Resized 384 instances: 4 up, 0 up match, 0 down, 380 VT
+    [INFO RSZ-0032] Inserted 298 hold buffers.
+    eco: 0 hold buffers on feedthrough links
+    eco_legalized slow setup wns -40.7 ps tns -123.7 ps hold wns 13.1 ps
+    eco_legalized fast setup wns 92.2 ps tns 0.0 ps hold wns 5.0 ps
+
+These are estimates on the changed nets. The worst setup endpoint left is
+the port ``l2_s0_rd_valid``. No feedthrough link missed hold after
+routing, so the link buffers were not needed on this database. 609 nets were
+to be routed again, but twice a scan-enable pin lost its access point
+(``DRT-1231``) and the stage destroyed and routed that scan-enable net again
+as well. Its router's first pass then ended with 13,543 violations, against
+2,622 on the routed database, and the second pass was at 10,724 after 12
+minutes at 42 GB. The run was stopped there. It does not converge on a
+database that the router left at 2,622 violations, and the stage is judged
+again only after a clean detailed routing. The slice's buffer for a
+clock pin on its west edge was moved off the slice to the channel 25 µm
+north of the pin (``move_off_slices`` moves north or south only), which the
+next run must avoid.
+
 Open
 ----
 
-- Detailed routing, the final stage and sign-off of this pass.
+- The final stage and sign-off of this pass, which were not run: detailed
+  routing left 2,622 violations in the south station, and the repair stage
+  did not converge on them.
 - The north station's late clock branch (174 ps after the south station's
   at FF), and the 19,519 hold buffers of the tree stage, mostly on inputs.
 - The feedthrough links' slew, which needs a repeater on each link.

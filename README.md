@@ -39,8 +39,14 @@ feedthrough band from 54 to 80 um, because the router took 157 of the 544
 links off M7, and repairs hold at the tree and global-route stages: after
 the tree stage hold is -37.6 ps at SS and -49.5 ps at FF (from -103.4 and
 -79.0 ps before repair). Its global-route stage passed on the third run
-(setup -37.7 ps at SS, hold -39.6 ps at SS and -79.8 ps at FF after the
-repair's legalizing); its detailed routing has not been run. The figures below name the run and the commit that gave them.
+(setup -37.7 ps at SS, hold -39.6 ps at SS and -79.8 ps at FF, on two
+feedthrough links into the late north station). Detailed routing (8 passes)
+left 2,622 violations, 2,494 of them in the south station, whose rows are
+80 to 82% full of the feedthrough inputs' hold buffers. On the extracted
+routes setup is -77.0 ps at SS and hold -30.5 ps at SS and -65.9 ps at FF.
+The new repair stage after routing brought these to -40.7 ps, +13.1 ps and
++5.0 ps on estimates, but its routing did not converge (13,543 violations
+after one pass) and was stopped, so the pass has no final database. The figures below name the run and the commit that gave them.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -75,12 +81,13 @@ structure, crossings, equivalence, netlist simulations and power passing
 sign-off.
 
 Open: repair of the slice after routing (setup on six endpoints, hold on
-three, slew at four to six pins, port skew) and its IR share; the top's
-third pass from its global-route stage on (detailed routing, final stage,
-sign-off), with hold lost in legalizing after the global-route repair and
-19,519 hold buffers from the tree stage; the top's setup on clock-gate
-enables, the slew of the feedthrough links, its IR drop at the column's
-register files, its DRC and LVS; flat timing, which fails on the same hold
+three, slew at four to six pins, port skew) and its IR share; a top pass
+that routes clean, for which the stations must be clocked near the mean
+arrival (the south station's input hold buffers fill its rows) and each
+feedthrough link needs a repeater (226 of 543 links stay over the slew
+limit even with an INVx13 driver); the top's setup on clock-gate enables
+and at ``l2_s0_rd_valid``, its IR drop at the column's register files, its
+DRC and LVS; flat timing, which fails on the same hold
 misses; and `make signoff` from a clean build folder, which takes longer
 than a working session (the slice and the top each need about four hours). The directed
 cases that the reference model computes (`tests/cases/model_*`) are checked
