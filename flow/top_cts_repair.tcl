@@ -65,6 +65,10 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 0 -max_passes 5 -max_iterations 100 \
   -sequence "unbuffer,vt_swap,sizeup" -skip_last_gasp
 
+# Spread the stations' fences over their strips before the hold repair,
+# whose buffers of the feedthrough inputs filled the south one to 78%
+widen_station_fences
+
 # Repair hold at both corners, with the kit's hold buffers freed for this
 # repair alone. Every input port needs about 90 ps at SS, since its
 # register's early clock arrives 79 ps before the late one under the 5%

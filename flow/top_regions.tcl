@@ -29,8 +29,8 @@ proc join_fences {} {
 
 # A repeater or repair buffer follows its wire, which may cross a slice, and
 # the legalizer cannot reach a row from the middle of one. Move each cell
-# whose centre lies over a slice to the row beyond the nearer of its north
-# and south edges.
+# whose centre lies over a slice to the row or column beyond the nearest of
+# its edges. A buffer beside a slice's west pin goes west into the column.
 proc move_off_slices {} {
   set block [ord::get_db_block]
   set row_height [[lindex [$block getRows] 0] getBBox]
@@ -49,13 +49,23 @@ proc move_off_slices {} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach slice $slices {
       if {$x < [$slice xMin] || $x >= [$slice xMax] || $y < [$slice yMin] || $y >= [$slice yMax]} continue
-      if {$y - [$slice yMin] < [$slice yMax] - $y} {
-        set new_y [expr {[$slice yMin] - $row_height}]
-      } else {
-        set new_y [expr {[$slice yMax]}]
+      set new_x [$box xMin]
+      set new_y [$box yMin]
+      set distances [list \
+        [expr {$y - [$slice yMin]}] south \
+        [expr {[$slice yMax] - $y}] north \
+        [expr {$x - [$slice xMin]}] west \
+        [expr {[$slice xMax] - $x}] east]
+      switch [lindex [lsort -integer -stride 2 -index 0 $distances] 1] {
+        south {set new_y [expr {[$slice yMin] - $row_height}]}
+        north {set new_y [$slice yMax]}
+        west {set new_x [expr {[$slice xMin] - [$box getDX]}]}
+        east {set new_x [$slice xMax]}
       }
-      $inst setLocation [$box xMin] $new_y
-      puts "regions: [$inst getName] moved off a block to y [expr {$new_y / double([$block getDbUnitsPerMicron])}]"
+      $inst setLocation $new_x $new_y
+      set dbu [$block getDbUnitsPerMicron]
+      puts [format "regions: %s moved off a block to %.3f, %.3f" [$inst getName] \
+        [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
       incr moved
       break
     }
@@ -67,7 +77,8 @@ proc move_off_slices {} {
 # slices. The fences are sized for the station registers, and the hold
 # buffers of the feedthrough inputs filled the south one to 78% at the tree
 # stage, after which the next legalization found no site for a register
-# (DPL-0017). The east margin's end cells stay outside.
+# (DPL-0017). The east margin's end cells stay outside. A fence that has
+# been widened already is left as it is.
 proc widen_station_fences {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -81,6 +92,7 @@ proc widen_station_fences {} {
   }
   foreach name {south_station north_station} {
     set region [$block findRegion $name]
+    if {[llength [$region getBoundaries]] > 1} continue
     set box [lindex [$region getBoundaries] 0]
     set y0 [$box yMin]
     set y1 [$box yMax]

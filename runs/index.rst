@@ -292,6 +292,26 @@ results are in the records.
      - 5
      - 13,543 after one pass
      - 74,481 (301 new)
+   * - :doc:`top_third_pass` (tree stage, clock wires repeated every 50 µm)
+     - aau_top
+     - ``b8e2c37`` with ``repair_clock_nets -max_wire_length 50``
+     - clock tree, setup and hold repair
+     - -105.5 (SS)
+     - -1,471.6
+     - -32.7 (SS), -31.3 (FF), 20,407 hold buffers
+     - not run
+     - not run
+     - 73,667, 65.8%
+   * - :doc:`top_third_pass` (tree stage, fences widened)
+     - aau_top
+     - this record's commit
+     - clock tree, setup and hold repair
+     - -63.3 (SS)
+     - -446.5
+     - -37.6 (SS), -49.5 (FF), 19,519 hold buffers
+     - not run
+     - not run
+     - 72,722, 65.7%
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`.

@@ -180,6 +180,13 @@ threads, took 9,556 s (peak 38.1 GB) and left 2,622 violations::
     [INFO DRT-0199]   Number of violations = 2918.
     route_detail: 2622 violations left
 
+.. figure:: img/top_third_pass_routed.png
+   :width: 100%
+
+   The third pass after detailed routing, without the supply nets: the
+   column on the west, the four slices, the feedthrough on M7 between the
+   south and north stations, and the dense south strip under the band.
+
 The second pass left 5. Of the 2,622, 2,494 lie in the south strip between
 x = 260 and 320 µm (end-of-line keep-out 1,037, shorts 895, end-of-line
 spacing 227, metal spacing 211, cut spacing 198). That is the south
@@ -238,13 +245,64 @@ clock pin on its west edge was moved off the slice to the channel 25 µm
 north of the pin (``move_off_slices`` moves north or south only), which the
 next run must avoid.
 
+Tree stage trial for the next pass
+----------------------------------
+
+The station clocks were first to be sped up by repeating the tree's long
+wires every 50 µm (``repair_clock_nets -max_wire_length 50``, against the
+151 µm that the tool takes by itself), with the station fences widened over
+their strips before the hold repair. The repeater step found 35 long wires
+and 30 of its repeaters fell on slices and were moved to the rows beyond
+them. The tree stage then gave (14 threads):
+
+==========================  ==============  ===============
+tree stage                  third pass      trial
+==========================  ==============  ===============
+hold before repair, SS/FF   -103.4 / -79.0  -151.8 / -97.2
+setup after repair, SS      -63.3           -105.5
+hold after repair, SS/FF    -37.6 / -49.5   -32.7 / -31.3
+hold buffers                19,519          20,407
+south station fence         77.9%           33.5%
+==========================  ==============  ===============
+
+The worst setup skew grew to 395.9 ps, with ``l2_port_up[0]_reg`` clocked
+at 767.9 ps, and the south station kept its input hold buffers (5,192
+cells against 5,100). The shorter repeat length was taken out again, and the tree
+stage was run once more with the wider fences alone. Its figures equal the
+third pass's (setup -63.3 ps at SS, hold -37.6 ps at SS and -49.5 ps at FF,
+19,519 hold buffers), and the south fence is at 33.4% over its strip, but
+the legalizer keeps each buffer near its input, so the band's rows still
+hold 56 to 67% at this stage:
+
+=================  =====  ======================================
+x (µm), y 0 to 10  cells  largest groups
+=================  =====  ======================================
+230 to 250         1,037  756 BUFx2, 127 INVx4, 121 SDFHx1 (56%)
+250 to 270         1,277  970 BUFx2, 137 SDFHx1, 133 INVx4 (67%)
+270 to 290         1,260  945 BUFx2, 139 INVx4, 136 SDFHx1 (66%)
+290 to 310         1,254  933 BUFx2, 144 INVx4, 142 SDFHx1 (67%)
+=================  =====  ======================================
+
+The wider fences stay, because they keep the legalizer from running out of
+sites. The congestion needs the inputs' hold buffers gone, that is the
+stations clocked at the mean arrival.
+
+``move_off_slices`` now moves a cell to the nearest of a slice's four
+edges, so that a buffer beside a slice's west pin goes into the column. On
+the tree stage's database a buffer placed 1 µm inside slice 1's west edge
+went to x = 129.546 µm at its own height, and one 5 µm inside its north
+edge went to the row above.
+
 Open
 ----
 
 - The final stage and sign-off of this pass, which were not run: detailed
   routing left 2,622 violations in the south station, and the repair stage
   did not converge on them.
-- The north station's late clock branch (174 ps after the south station's
-  at FF), and the 19,519 hold buffers of the tree stage, mostly on inputs.
+- The stations' clock: the south station 91 ps after the mean arrival at FF
+  on the tree stage (its inputs' hold buffers fill its rows), the north
+  station 174 ps after the south one at FF after global routing. A shorter
+  repeat length on the tree's long wires made setup worse; a feed matched
+  to the mean arrival, as the slices have, is next.
 - The feedthrough links' slew, which needs a repeater on each link.
 - Setup on clock-gate enables, and the overflow of 110 on M6 after repair.
