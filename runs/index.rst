@@ -304,7 +304,7 @@ results are in the records.
      - 73,667, 65.8%
    * - :doc:`top_third_pass` (tree stage, fences widened)
      - aau_top
-     - this record's commit
+     - ``b57333f`` before its change to ``move_off_slices``
      - clock tree, setup and hold repair
      - -63.3 (SS)
      - -446.5
