@@ -51,8 +51,8 @@ after one pass) and was stopped, so the pass has no final database. The figures 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, slice | 1.0 GHz at SS | routed, without repair: -57.0 ps at SS (TNS -296.9 ps); after the repair after routing: -145.3 ps on 6 endpoints (TNS -420.3 ps) | `runs/slice_repair_after_routing.rst`, `dcc26f7` |
-| core clock, top | 1.0 GHz at SS | second pass, final data (sign-off run of the timing and layout checks, 5 router violations left): setup -76.0 ps at SS on 64 endpoints | `runs/top_second_pass.rst`, `5bc9673` |
-| hold | met at SS and FF | slice routed: -46.3 ps at FF without repair, -13.3 ps on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top second pass, final data (sign-off run): -283.4 ps at SS and -215.6 ps at FF, not repaired; top third pass after the tree stage's repair: -37.6 ps at SS and -49.5 ps at FF (`runs/top_third_pass.rst`, `91d4ffc`) | `runs/top_second_pass.rst`, `5bc9673` |
+| core clock, top | 1.0 GHz at SS | second pass, final data (sign-off run of the timing and layout checks, 5 router violations left): setup -76.0 ps at SS on 64 endpoints; third pass after detailed routing (extracted, `91d4ffc`, `runs/top_third_pass.rst`): -77.0 ps at SS | `runs/top_second_pass.rst`, `5bc9673` |
+| hold | met at SS and FF | slice routed: -46.3 ps at FF without repair, -13.3 ps on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top second pass, final data (sign-off run): -283.4 ps at SS and -215.6 ps at FF, not repaired; top third pass after the tree stage's repair: -37.6 ps at SS and -49.5 ps at FF, after detailed routing (extracted, 2,622 router violations left): -30.5 ps at SS and -65.9 ps at FF (`runs/top_third_pass.rst`, `91d4ffc`) | `runs/top_second_pass.rst`, `5bc9673` |
 | throughput | at least 3,900 results per 1,000 cycles | 4,000 | workload run, `9c22384` |
 | hit latency | at most 12 cycles | 9 | workload run, `9c22384` |
 | feedthrough | exactly two cycles | every beat two cycles later, across core resets | feedthrough run, `9c22384` |
