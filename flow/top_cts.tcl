@@ -116,19 +116,22 @@ foreach iterm $macro_clock_pins {
   hang_clock_pin $iterm [nearest_leaf_parent $iterm] macro
 }
 
-# Move each feedthrough station's ungated registers to a branch of their own
-# on the net that feeds the station's clock gates, three buffers deep like
-# the gated branches. The tree builder served them from a leaf buffer at the
-# end of a long wire from the register tree's third level and clocked them
-# 60 to 140 ps after the mean; on this branch they come within 40 ps of it
-# at the tree stage (runs/top_second_pass.rst).
+# Give each feedthrough station a clock root of its own: a buffer at the
+# centre of its clock gates that drives the gates and, three buffers deep
+# like the gated branches, the ungated registers. The tree builder fed the
+# stations from leaf nets at the end of long wires, and the south station
+# came 91 ps after the mean arrival at FF, so that every feedthrough input
+# took several hold buffers (runs/top_third_pass.rst). The root stays on the
+# first gate's net until the repair session moves it to a tree net chosen
+# for the mean arrival below.
+set station_roots {}
 foreach station {north south} {
-  set feed ""
+  set gates {}
   set registers {}
   foreach inst [[$block findGroup ${station}_station] getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[string match ICG* $master_name] && [string match *u_ft_${station}.g_group* [$inst getName]]} {
-      set feed [[$inst findITerm CLK] getNet]
+      lappend gates [$inst findITerm CLK]
     } elseif {[string match SDF* $master_name]} {
       set clock_pin [$inst findITerm CLK]
       set net [$clock_pin getNet]
@@ -152,11 +155,36 @@ foreach station {north south} {
       }
     }
   }
-  if {$feed eq "" || ![llength $registers]} {
+  if {![llength $gates] || ![llength $registers]} {
     error "cts: no clock gate or no ungated register in the $station station"
   }
 
-  # Chain three buffers at the registers' centre
+  # Place the root at the gates' centre
+  set x 0
+  set y 0
+  foreach iterm $gates {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $gates]}]
+  set y [expr {$y / [llength $gates]}]
+  set root [odb::dbInst_create $block $buffer_master clkbuf_station_${station}_root]
+  set root_net [odb::dbNet_create $block clknet_station_${station}_root]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect [[lindex $gates 0] getNet]
+  [$root findITerm Y] connect $root_net
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  lappend station_roots $station $root
+  set old_nets {}
+  foreach iterm $gates {
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+
+  # Chain three buffers at the ungated registers' centre
   set x 0
   set y 0
   foreach iterm $registers {
@@ -166,7 +194,7 @@ foreach station {north south} {
   }
   set x [expr {$x / [llength $registers]}]
   set y [expr {$y / [llength $registers]}]
-  set parent $feed
+  set parent $root_net
   for {set stage 0} {$stage < 3} {incr stage} {
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_station_${station}_$stage]
     set net [odb::dbNet_create $block clknet_station_${station}_$stage]
@@ -179,7 +207,6 @@ foreach station {north south} {
   }
 
   # Move the registers, then remove the buffers left without a load
-  set old_nets {}
   foreach iterm $registers {
     lappend old_nets [$iterm getNet]
     $iterm disconnect
@@ -199,7 +226,8 @@ foreach station {north south} {
     lappend old_nets $input_net
     incr removed
   }
-  puts "cts: [llength $registers] ungated registers of the $station station fed from [$feed getName], $removed buffers removed"
+  puts "cts: $station station rooted at [$root getName] with [llength $gates] clock gates and\
+    [llength $registers] ungated registers, $removed buffers removed"
 }
 
 # Choose where each slice's clock pin is fed. It must see the edge earlier
@@ -273,5 +301,65 @@ foreach iterm $slice_clock_pins {
     [expr {$best_distance / double($dbu)}]]
 }
 close $feed_file
+
+# Choose the tree net that feeds each station's root. The net's driver must
+# lie in the column or in the station's own strip, because the repair
+# session runs the wire in a line of repeaters down the column and along
+# the strip, and the top may not route across a slice below M7. A wire
+# repeated every 60 um is counted at 0.4 ps a micron at SS, from the kit's
+# M5 values and a BUFx12f stage.
+set slice_west {}
+set slice_south {}
+set slice_north {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "aau_slice"} continue
+  lappend slice_west [[$inst getBBox] xMin]
+  lappend slice_south [[$inst getBBox] yMin]
+  lappend slice_north [[$inst getBBox] yMax]
+}
+set slice_west [tcl::mathfunc::min {*}$slice_west]
+set slice_south [tcl::mathfunc::min {*}$slice_south]
+set slice_north [tcl::mathfunc::max {*}$slice_north]
+set station_file [open $out_dir/reports/6_1_station_feed.txt w]
+foreach {station root} $station_roots {
+  set arrival_sum 0.0
+  set station_registers 0
+  foreach inst [[$block findGroup ${station}_station] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set arrival_sum [expr {$arrival_sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    incr station_registers
+  }
+  set station_latency [expr {$arrival_sum / $station_registers}]
+  set root_arrival [get_property [get_pins [$root getName]/A] arrival_max_rise]
+  set below_root [expr {$station_latency - $root_arrival}]
+  lassign [[$root findITerm A] getAvgXY] found root_x root_y
+  set candidates {}
+  foreach entry $tree_nets {
+    lassign $entry net arrival x y
+    if {[string match clknet_station_* [$net getName]]} continue
+    set in_strip [expr {$station eq "south" ? $y < $slice_south : $y > $slice_north}]
+    if {$x >= $slice_west && !$in_strip} continue
+    set distance [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+    set estimate [expr {$arrival + 0.4 * $distance + $below_root}]
+    lappend candidates [list $net $estimate [expr {abs($estimate - $register_latency)}] $distance]
+  }
+
+  # Take the nearest net among those within 10 ps of the best estimate
+  set best_error [lindex [lsort -real -index 2 $candidates] 0 2]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net estimate error distance
+    if {$error > $best_error + 10.0} continue
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  lassign $best parent estimate
+  puts $station_file "$station [$root getName] [$parent getName]"
+  puts [format "cts: %s station at %.1f ps, %.1f ps below its root; to be fed from %s, %.1f um away, estimate %.1f ps" \
+    $station $station_latency $below_root [$parent getName] $best_distance $estimate]
+}
+close $station_file
 
 write_db $out_dir/6_1_tree.odb

@@ -38,6 +38,65 @@ foreach line [split [string trim [read $feed_file]] "\n"] {
 }
 close $feed_file
 
+# Feed each station's root from the net chosen for it, through a line of
+# repeaters at most 60 um apart that runs north or south from the net's
+# driver, in the column or the strip, and then along the station's strip.
+# Buffers of the old feed left without a load are removed.
+set station_file [open $out_dir/reports/6_1_station_feed.txt]
+foreach line [split [string trim [read $station_file]] "\n"] {
+  lassign $line station root_name parent_name
+  set root [$block findInst $root_name]
+  set root_input [$root findITerm A]
+  set old_net [$root_input getNet]
+  $root_input disconnect
+  set parent [$block findNet $parent_name]
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found start_x start_y
+    }
+  }
+  lassign [$root_input getAvgXY] found end_x end_y
+  set rise [expr {abs($end_y - $start_y)}]
+  set length [expr {$rise + abs($end_x - $start_x)}]
+  set stages [expr {int(ceil($length / (60.0 * $dbu))) - 1}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set along [expr {($stage + 1) * $length / ($stages + 1)}]
+    if {$along <= $rise} {
+      set x $start_x
+      set y [expr {$start_y + ($end_y > $start_y ? $along : -$along)}]
+    } else {
+      set x [expr {$start_x + ($end_x > $start_x ? $along - $rise : $rise - $along)}]
+      set y $end_y
+    }
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_station_${station}_feed_$stage]
+    set net [odb::dbNet_create $block clknet_station_${station}_feed_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set parent $net
+  }
+  $root_input connect $parent
+  set removed 0
+  set old_nets [list $old_net]
+  while {[llength $old_nets]} {
+    set net [lindex $old_nets 0]
+    set old_nets [lrange $old_nets 1 end]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal] || [llength [$net getBTerms]]} continue
+    set driver [[lindex $iterms 0] getInst]
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend old_nets $input_net
+    incr removed
+  }
+  puts [format "cts: %s fed from %s through %d repeaters over %.1f um, %d buffers of the old feed removed" \
+    $root_name $parent_name $stages [expr {$length / double($dbu)}] $removed]
+}
+close $station_file
+
 # Repeat the long wires to the slices
 repair_clock_nets
 
@@ -54,6 +113,25 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 write_corner_slacks $out_dir/reports/6_1_slack.txt cts
+
+# Report the stations' clock against the mean arrival at the registers
+set latency_sum 0.0
+set register_count 0
+foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  set latency_sum [expr {$latency_sum + [get_property $pin arrival_max_rise]}]
+  incr register_count
+}
+foreach station {south north} {
+  set arrival_sum 0.0
+  set station_registers 0
+  foreach inst [[$block findGroup ${station}_station] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set arrival_sum [expr {$arrival_sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    incr station_registers
+  }
+  puts [format "cts: %s station registers at %.1f ps, all registers at %.1f ps" $station \
+    [expr {$arrival_sum / $station_registers}] [expr {$latency_sum / $register_count}]]
+}
 
 # Free scan enable, so that shift paths are repaired too
 unset_case_analysis [get_ports scan_en]

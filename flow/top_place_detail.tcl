@@ -19,34 +19,59 @@ if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_en] -filter "dir
 repair_tie_fanout -separation 5 -max_fanout 8 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 5 -max_fanout 8 TIEHIx1_ASAP7_75t_L/H
 
-# Keep repeaters off the feedthrough between the stations and drive each bit
-# with a stronger inverter. It runs 190 um on M7, where an INVx4 reaches the
-# north station in about 180 ps of slew at SS and an INVx1 in 380 ps. Repair
-# estimates every wire on an average layer instead, on which no driver meets
-# the 320 ps limit, and it put a repeater on each bit in the channels. Nets
-# with more than one load, such as the beat's valid bit that also enables
-# the north station's clock gates, stay with repair.
+# Drive each feedthrough bit between the stations with a stronger inverter
+# and one repeater in the middle channel, then keep repair off both halves.
+# A link runs about 210 um on M7, and with an INVx4 alone half of them broke
+# the 320 ps slew limit at the north station after routing, because the
+# wire, not the driver, sets the slew (runs/top_third_pass.rst). Repair
+# estimates every wire on an average layer instead and would put a repeater
+# on each bit wherever it chose. Nets with more than one load, such as the
+# beat's valid bit that also enables the north station's clock gates, stay
+# with repair.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 set strong [$db findMaster INVx4_ASAP7_75t_L]
-set links 0
-foreach inst [[[ord::get_db_block] findGroup south_station] getInsts] {
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "aau_slice"} {
+    lappend slice_boxes [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+  }
+}
+set slice_boxes [lsort -integer -index 0 $slice_boxes]
+set channel_y [expr {([lindex $slice_boxes 1 1] + [lindex $slice_boxes 2 0]) / 2}]
+set link_loads {}
+foreach inst [[$block findGroup south_station] getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} continue
     foreach load [$net getITerms] {
       set group [[$load getInst] getGroup]
-      if {$group ne "NULL" && [$group getName] eq "north_station" && [llength [$net getITerms]] == 2} {
-        $net setDoNotTouch 1
+      if {$group ne "NULL" && [$group getName] eq "north_station"} {
         if {[string match INVx* [[$inst getMaster] getName]]} {
           $inst swapMaster $strong
         }
-        incr links
+        lappend link_loads $load
         break
       }
     }
   }
 }
-puts "place: $links feedthrough nets kept free of repeaters"
+
+# Insert the repeaters below the north registers' x, in the middle channel
+set links 0
+foreach load $link_loads {
+  set pin [get_pins [$load getName]]
+  lassign [$load getAvgXY] found x y
+  set repeater [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin -buffer_name ft_link_repeater \
+    -location [list [expr {$x / double($dbu)}] [expr {$channel_y / double($dbu)}]]]
+  set repeater [$block findInst [get_full_name $repeater]]
+  [[$repeater findITerm A] getNet] setDoNotTouch 1
+  [[$repeater findITerm Y] getNet] setDoNotTouch 1
+  incr links
+}
+puts [format "place: %d feedthrough links repeated at y %.3f um and kept free of other repeaters" \
+  $links [expr {$channel_y / double($dbu)}]]
 
 # Repair slew, capacitance, fanout and long wires, with scan enable freed
 # for the repair and then held at the functional SDC's 0 again
