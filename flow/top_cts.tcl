@@ -320,8 +320,14 @@ foreach inst [$block getInsts] {
 set slice_west [tcl::mathfunc::min {*}$slice_west]
 set slice_south [tcl::mathfunc::min {*}$slice_south]
 set slice_north [tcl::mathfunc::max {*}$slice_north]
+# Aim the south station 30 ps before the mean arrival. Its inputs' budget
+# counts from the mean with no minimum delay outside, so a station clocked
+# later than the mean needs hold buffers on every input. The port skew
+# limit of 50 ps still holds.
+set station_offset {south -30.0 north 0.0}
 set station_file [open $out_dir/reports/6_1_station_feed.txt w]
 foreach {station root} $station_roots {
+  set station_target [expr {$register_latency + [dict get $station_offset $station]}]
   set arrival_sum 0.0
   set station_registers 0
   foreach inst [[$block findGroup ${station}_station] getInsts] {
@@ -341,7 +347,7 @@ foreach {station root} $station_roots {
     if {$x >= $slice_west && !$in_strip} continue
     set distance [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
     set estimate [expr {$arrival + 0.4 * $distance + $below_root}]
-    lappend candidates [list $net $estimate [expr {abs($estimate - $register_latency)}] $distance]
+    lappend candidates [list $net $estimate [expr {abs($estimate - $station_target)}] $distance]
   }
 
   # Take the nearest net among those within 10 ps of the best estimate
@@ -357,8 +363,8 @@ foreach {station root} $station_roots {
   }
   lassign $best parent estimate
   puts $station_file "$station [$root getName] [$parent getName]"
-  puts [format "cts: %s station at %.1f ps, %.1f ps below its root; to be fed from %s, %.1f um away, estimate %.1f ps" \
-    $station $station_latency $below_root [$parent getName] $best_distance $estimate]
+  puts [format "cts: %s station at %.1f ps, %.1f ps below its root; to be fed from %s, %.1f um away, estimate %.1f ps against %.1f ps" \
+    $station $station_latency $below_root [$parent getName] $best_distance $estimate $station_target]
 }
 close $station_file
 
