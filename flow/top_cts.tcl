@@ -306,8 +306,9 @@ close $feed_file
 # lie in the column or in the station's own strip, because the repair
 # session runs the wire in a line of repeaters down the column and along
 # the strip, and the top may not route across a slice below M7. A wire
-# repeated every 60 um is counted at 0.4 ps a micron at SS, from the kit's
-# M5 values and a BUFx12f stage.
+# repeated every 60 um is counted at 0.5 ps a micron at SS. At 0.4 ps, from
+# the kit's M5 values and a BUFx12f stage, the stations came 17 and 31 ps
+# later than estimated after 238 and 209 um.
 set slice_west {}
 set slice_south {}
 set slice_north {}
@@ -320,11 +321,13 @@ foreach inst [$block getInsts] {
 set slice_west [tcl::mathfunc::min {*}$slice_west]
 set slice_south [tcl::mathfunc::min {*}$slice_south]
 set slice_north [tcl::mathfunc::max {*}$slice_north]
-# Aim the south station 30 ps before the mean arrival. Its inputs' budget
-# counts from the mean with no minimum delay outside, so a station clocked
-# later than the mean needs hold buffers on every input. The port skew
+# Aim the south station 40 ps before the mean arrival. Its inputs' budget
+# counts from a register clocked at the mean, with no minimum delay outside,
+# and the 5% derates alone put the early arrival of that register about
+# 28 ps before the late arrival of a station register at FF. Clocked at the
+# mean, the station took six hold buffers on every input. The port skew
 # limit of 50 ps still holds.
-set station_offset {south -30.0 north 0.0}
+set station_offset {south -40.0 north 0.0}
 set station_file [open $out_dir/reports/6_1_station_feed.txt w]
 foreach {station root} $station_roots {
   set station_target [expr {$register_latency + [dict get $station_offset $station]}]
@@ -346,7 +349,7 @@ foreach {station root} $station_roots {
     set in_strip [expr {$station eq "south" ? $y < $slice_south : $y > $slice_north}]
     if {$x >= $slice_west && !$in_strip} continue
     set distance [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
-    set estimate [expr {$arrival + 0.4 * $distance + $below_root}]
+    set estimate [expr {$arrival + 0.5 * $distance + $below_root}]
     lappend candidates [list $net $estimate [expr {abs($estimate - $station_target)}] $distance]
   }
 
