@@ -153,6 +153,27 @@ widen_station_fences
 # derates. The margin covers the change from placement to routed parasitics.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
+
+# Delay each feedthrough input first by the kit's slowest hold buffer, one
+# or two beside its south station register. Repair chose four to six BUFx2
+# for each input instead, about 3,000 cells that filled the band's rows of
+# the south strip to 65%; an HB4xp67 gives about three times a BUFx2's
+# delay in 1.4 times its area.
+set input_buffers 0
+foreach inst [[$block findGroup south_station] getInsts] {
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+  set pin [get_pins [$data getName]]
+  for {set count 0} {$count < 2 && [get_property $pin slack_min] < 10 && [get_property $pin slack_max] > 150} {incr count} {
+    lassign [$data getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -buffer_name ft_in_hold \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
+    incr input_buffers
+  }
+}
+puts "cts: $input_buffers hold buffers on feedthrough inputs"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 set_dont_use $hold_cells
 
