@@ -20,7 +20,7 @@ repair_tie_fanout -separation 5 -max_fanout 8 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 5 -max_fanout 8 TIEHIx1_ASAP7_75t_L/H
 
 # Drive each feedthrough bit between the stations with a stronger inverter
-# and one repeater in the middle channel, then keep repair off both halves.
+# and one repeater in a channel, then keep repair off both halves.
 # A link runs about 210 um on M7, and with an INVx4 alone half of them broke
 # the 320 ps slew limit at the north station after routing, because the
 # wire, not the driver, sets the slew (runs/top_third_pass.rst). Repair
@@ -39,7 +39,6 @@ foreach inst [$block getInsts] {
   }
 }
 set slice_boxes [lsort -integer -index 0 $slice_boxes]
-set channel_y [expr {([lindex $slice_boxes 1 1] + [lindex $slice_boxes 2 0]) / 2}]
 set link_loads {}
 foreach inst [[$block findGroup south_station] getInsts] {
   foreach iterm [$inst getITerms] {
@@ -58,20 +57,38 @@ foreach inst [[$block findGroup south_station] getInsts] {
   }
 }
 
-# Insert the repeaters below the north registers' x, in the middle channel
+# Insert the repeaters in bit order, 0.22 um apart over a span that ends at
+# the band's east edge, and deal them in turn to the three channels. Over
+# the slices the links have M7 alone, where the global router counts three
+# tracks in each 0.57 um between the band's strap pairs, and a channel holds
+# few tracks for the links' jogs to their repeaters beside its strap pair.
+# With every repeater in the middle channel under its north register, inside
+# the 80 um band, the global route overflowed by 19,028 over the slices next
+# to that channel; spread over 119.5 um of the middle channel, by 6,295.
+set link_loads [lsort -command {apply {{a b} {
+  expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+}}} $link_loads]
+set channels {}
+for {set index 0} {$index < 3} {incr index} {
+  lappend channels [expr {([lindex $slice_boxes $index 1] + [lindex $slice_boxes [expr {$index + 1}] 0]) / 2}]
+}
+set band_east [[lindex [[$block findRegion north_station] getBoundaries] 0] xMax]
+set link_pitch [expr {round(0.22 * $dbu)}]
+set span_west [expr {$band_east - $link_pitch * [llength $link_loads]}]
 set links 0
 foreach load $link_loads {
   set pin [get_pins [$load getName]]
-  lassign [$load getAvgXY] found x y
+  set x [expr {$span_west + $link_pitch * $links + $link_pitch / 2}]
+  set y [lindex $channels [expr {$links % 3}]]
   set repeater [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin -buffer_name ft_link_repeater \
-    -location [list [expr {$x / double($dbu)}] [expr {$channel_y / double($dbu)}]]]
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
   set repeater [$block findInst [get_full_name $repeater]]
   [[$repeater findITerm A] getNet] setDoNotTouch 1
   [[$repeater findITerm Y] getNet] setDoNotTouch 1
   incr links
 }
-puts [format "place: %d feedthrough links repeated at y %.3f um and kept free of other repeaters" \
-  $links [expr {$channel_y / double($dbu)}]]
+puts [format "place: %d feedthrough links repeated in three channels from x %.3f to %.3f um and kept free of other repeaters" \
+  $links [expr {$span_west / double($dbu)}] [expr {$band_east / double($dbu)}]]
 
 # Repair slew, capacitance, fanout and long wires, with scan enable freed
 # for the repair and then held at the functional SDC's 0 again
