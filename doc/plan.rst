@@ -378,9 +378,16 @@ is therefore 80 µm wide, so that the bits fill about 57% of its free tracks.
 It is centred on the slices' eastern half, from 231.44 to 311.42 µm east of
 the AAU's west edge, and each station is spread along it in its strip.
 
-The M7 segment between the stations is about 210 µm long. At the kit's M7
+The M7 route between the stations is about 210 µm long. At the kit's M7
 resistance and capacitance (12.5 Ω and 0.147 fF a micron) it has 2.6 kΩ and
-31 fF, which adds about 41 ps. It needs no repeater.
+31 fF, but the extracted links reached 3.4 kΩ and 45 fF, and half of them
+broke the 320 ps slew limit at the north station with any driver. Each link
+therefore has one ``BUFx4f`` repeater in a channel. The global router counts
+about 420 free M7 tracks in the band, fewer than the 544 links, so the links
+must spread west of the band over the slices. The repeaters stand in bit
+order 0.22 µm apart over 119.5 µm that ends at the band's east edge, dealt
+in turn to the three channels, so that no channel takes more than a third
+of the links' jogs.
 
 Regions
 ~~~~~~~
@@ -485,11 +492,25 @@ each slice. A slice's views publish its insertion delay, from its clock pin
 to its registers. The top's tree reaches each slice pin earlier by that
 amount, and the registers of both levels see the same edge.
 
-=============================  ================
+Each feedthrough station has a clock root of its own beside its clock gates,
+fed from the tree net whose arrival brings the station's registers to the
+mean arrival of the top's registers, through a line of repeaters down the
+column and along the station's strip. The south station is aimed 40 ps
+earlier, because its inputs' hold budget counts from a register at the mean
+with no minimum delay outside. Each feedthrough input also gets one or two
+of the kit's slowest hold buffers beside its register, so that the hold
+repair does not fill the station's rows with small buffers.
+
+=============================  ======================================
 Figure                         Measured
-=============================  ================
-slice insertion delay          no clock tree yet
-=============================  ================
+=============================  ======================================
+slice insertion delay          300.4 ps at SS (routed slice's views)
+south station registers        452.4 ps against a mean of 475.9 ps
+north station registers        482.2 ps against a mean of 475.9 ps
+=============================  ======================================
+
+The station figures are at SS on placement parasitics, at the top's tree
+stage (``runs/top_fourth_pass.rst``).
 
 Signals cross between ``core_clk`` and ``fab_clk`` only through
 synchronizers, in the AHB handshake crossings and for single status bits

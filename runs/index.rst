@@ -312,6 +312,46 @@ results are in the records.
      - not run
      - not run
      - 72,722, 65.7%
+   * - :doc:`top_fourth_pass` (repeaters under their registers)
+     - aau_top
+     - ``323bde7``
+     - first global route
+     - -344.2 (SS)
+     - -4,404.9
+     - -189.0 (SS), -203.7 (FF)
+     - 19,028
+     - not run
+     - 
+   * - :doc:`top_fourth_pass` (repeaters along the middle channel)
+     - aau_top
+     - ``323bde7`` with the repeaters spread over 119.5 µm
+     - first global route
+     - -500.3 (SS)
+     - -1,894.1
+     - -29.5 (SS), -115.3 (FF)
+     - 6,295
+     - not run
+     - 
+   * - :doc:`top_fourth_pass` (tree stage)
+     - aau_top
+     - ``30895f7``
+     - clock tree, setup and hold repair
+     - -29.4 (SS)
+     - -128.8
+     - -17.7 (SS), -48.6 (FF), 16,108 hold buffers
+     - not run
+     - not run
+     - 69,849, 65.5%
+   * - :doc:`top_fourth_pass` (global route)
+     - aau_top
+     - ``30895f7``
+     - first global route, before repair
+     - -136.2 (SS)
+     - -969.9
+     - -25.4 (SS), -71.5 (FF)
+     - 32
+     - not run
+     - 69,849 and repairs
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`.

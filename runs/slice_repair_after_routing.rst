@@ -93,3 +93,36 @@ endpoints than before the repair (-145.3 ps against -57.0 ps), although
 the repair had left it at +20.2 ps on the old routes. The six paths were
 not read yet, so the cause is not known. The next round reads them and
 repairs them on the new extraction.
+
+Cause of the setup loss
+-----------------------
+
+The worst path after the repair stage, ``s2_kind[1]_reg`` to
+``token_active_reg/D`` (-145.3 ps at SS), was read on the rebuilt slice.
+Its wires were compared with those of the routed database before the
+repair:
+
+==============  ==========================  ==============  ==============
+cell            role                        wire before     wire after
+==============  ==========================  ==============  ==============
+``_35838_``     OR5 into the hold buffers   48.8 um         4.8 um
+``hold10896``   new hold buffer             not there       92.5 um
+``_35604_``     ``line_read_enable``        79.0 um         132.8 um
+==============  ==========================  ==============  ==============
+
+The repair put a hold buffer beside the OR5 at x = 50.5 um, 21 um from its
+load, and the router took 92.5 um to reach it, where the repair had
+estimated the plain distance. A resized cell's net (``line_read_enable``)
+grew by 54 um the same way. The repair's +20.2 ps on estimates therefore
+became -145.3 ps on the new routes.
+
+A swap of threshold voltages needs no routing, so one was tried on the
+extracted repaired slice in a session of its own (``repair_timing -setup
+-sequence vt_swap``): 134 swaps gave +7.7 ps at SS, but hold at FF fell from
+-13.3 to -19.9 ps, and with the swaps that broke hold taken back the slice
+stood at -19.6 ps (``token_active_reg``), hold unchanged. The same step
+inside the repair stage, with the swaps written to the database in a
+further session, reported +7.7 ps in its own session, but the written
+database read afresh gave -102.2 ps at SS and -13.3 ps at FF: the stage's
+session had timed a state that it did not write. The step was not adopted.
+A swap stage that reads the routed database afresh is the next attempt.

@@ -46,13 +46,21 @@ left 2,622 violations, 2,494 of them in the south station, whose rows are
 routes setup is -77.0 ps at SS and hold -30.5 ps at SS and -65.9 ps at FF.
 The new repair stage after routing brought these to -40.7 ps, +13.1 ps and
 +5.0 ps on estimates, but its routing did not converge (13,543 violations
-after one pass) and was stopped, so the pass has no final database. The figures below name the run and the commit that gave them.
+after one pass) and was stopped, so the pass has no final database. The
+fourth pass (`runs/top_fourth_pass.rst`, `30895f7`), rebuilt from an
+empty build folder, gives each feedthrough station a clock root fed at the
+mean arrival, delays each feedthrough input by the kit's slowest hold
+buffers, and repeats each feedthrough link once, dealt in turn to the
+three channels. Its tree stage leaves setup at -29.4 ps at SS and hold at
+-17.7 ps at SS and -48.6 ps at FF, and its first global route overflows by
+32 (87 in the third pass, 19,028 with all repeaters under their registers
+in the middle channel); its detailed routing has not run yet. The figures below name the run and the commit that gave them.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, slice | 1.0 GHz at SS | routed, without repair: -57.0 ps at SS (TNS -296.9 ps); after the repair after routing: -145.3 ps on 6 endpoints (TNS -420.3 ps) | `runs/slice_repair_after_routing.rst`, `dcc26f7` |
-| core clock, top | 1.0 GHz at SS | second pass, final data (sign-off run of the timing and layout checks, 5 router violations left): setup -76.0 ps at SS on 64 endpoints; third pass after detailed routing (extracted, `91d4ffc`, `runs/top_third_pass.rst`): -77.0 ps at SS | `runs/top_second_pass.rst`, `5bc9673` |
-| hold | met at SS and FF | slice routed: -46.3 ps at FF without repair, -13.3 ps on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top second pass, final data (sign-off run): -283.4 ps at SS and -215.6 ps at FF, not repaired; top third pass after the tree stage's repair: -37.6 ps at SS and -49.5 ps at FF, after detailed routing (extracted, 2,622 router violations left): -30.5 ps at SS and -65.9 ps at FF (`runs/top_third_pass.rst`, `91d4ffc`) | `runs/top_second_pass.rst`, `5bc9673` |
+| core clock, top | 1.0 GHz at SS | second pass, final data (sign-off run of the timing and layout checks, 5 router violations left): setup -76.0 ps at SS on 64 endpoints; third pass after detailed routing (extracted, `91d4ffc`, `runs/top_third_pass.rst`): -77.0 ps at SS; fourth pass after the tree stage's repair (placement parasitics, `30895f7`, `runs/top_fourth_pass.rst`): -29.4 ps at SS | `runs/top_second_pass.rst`, `5bc9673` |
+| hold | met at SS and FF | slice routed: -46.3 ps at FF without repair, -13.3 ps on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top second pass, final data (sign-off run): -283.4 ps at SS and -215.6 ps at FF, not repaired; top third pass after the tree stage's repair: -37.6 ps at SS and -49.5 ps at FF, after detailed routing (extracted, 2,622 router violations left): -30.5 ps at SS and -65.9 ps at FF (`runs/top_third_pass.rst`, `91d4ffc`); top fourth pass after the tree stage's repair: -17.7 ps at SS and -48.6 ps at FF (`runs/top_fourth_pass.rst`, `30895f7`) | `runs/top_second_pass.rst`, `5bc9673` |
 | throughput | at least 3,900 results per 1,000 cycles | 4,000 | workload run, `9c22384` |
 | hit latency | at most 12 cycles | 9 | workload run, `9c22384` |
 | feedthrough | exactly two cycles | every beat two cycles later, across core resets | feedthrough run, `9c22384` |
@@ -80,12 +88,10 @@ macros, grid, antennas, corners, parasitics, constraints, exceptions,
 structure, crossings, equivalence, netlist simulations and power passing
 sign-off.
 
-Open: repair of the slice after routing (setup on six endpoints, hold on
-three, slew at four to six pins, port skew) and its IR share; a top pass
-that routes clean, for which the stations must be clocked near the mean
-arrival (the south station's input hold buffers fill its rows) and each
-feedthrough link needs a repeater (226 of 543 links stay over the slew
-limit even with an INVx13 driver); the top's setup on clock-gate enables
+Open: repair of the slice after routing (setup on six endpoints, whose
+cause is a detoured wire of a new hold buffer, hold on three, slew at four
+to six pins, port skew) and its IR share; detailed routing, repair and
+sign-off of the top's fourth pass; the top's setup on clock-gate enables
 and at ``l2_s0_rd_valid``, its IR drop at the column's register files, its
 DRC and LVS; flat timing, which fails on the same hold
 misses; and `make signoff` from a clean build folder, which takes longer
