@@ -118,9 +118,10 @@ became -145.3 ps on the new routes.
 
 A swap of threshold voltages needs no routing, so one was tried on the
 extracted repaired slice in a session of its own (``repair_timing -setup
--sequence vt_swap``): 134 swaps gave +7.7 ps at SS, but hold at FF fell from
--13.3 to -19.9 ps, and with the swaps that broke hold taken back the slice
-stood at -19.6 ps (``token_active_reg``), hold unchanged. The same step
+-sequence vt_swap``). By that session's own timing, 134 swaps gave +7.7 ps
+at SS, but hold at FF fell from -13.3 to -19.9 ps, and with the swaps that
+broke hold taken back the slice stood at -19.6 ps (``token_active_reg``),
+hold unchanged; that result was not written and read again. The same step
 inside the repair stage, with the swaps written to the database in a
 further session, reported +7.7 ps in its own session, but the written
 database read afresh gave -102.2 ps at SS and -13.3 ps at FF: the stage's
