@@ -352,6 +352,16 @@ results are in the records.
      - 32
      - not run
      - 69,849 and repairs
+   * - :doc:`top_fourth_pass` (global route, repaired)
+     - aau_top
+     - ``30895f7``
+     - global route with repair, checks pass
+     - -50.1 (SS)
+     - -440.6
+     - +7.1 (SS), +4.8 (FF)
+     - 32
+     - not run
+     - 70,676, 65.6%
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`.

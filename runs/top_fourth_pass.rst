@@ -161,3 +161,45 @@ threads), before its repairs::
     Total          6486514       1484467           22.89%             2 /  1 / 32
     route_global slow setup wns -136.2 ps tns -969.9 ps hold wns -25.4 ps
     route_global fast setup wns 38.9 ps tns 0.0 ps hold wns -71.5 ps
+
+The stage then repaired slew, setup and hold on the global routes, legalized
+and routed the changes again, and passed its checks (1,917 s)::
+
+    [INFO RSZ-0032] Inserted 796 hold buffers.
+    Total          6486514       1486466           22.92%             2 /  1 / 32
+    route_global: 0 nets break an antenna rule
+    route_global_repaired slow setup wns -50.1 ps tns -440.6 ps hold wns 7.1 ps
+    route_global_repaired fast setup wns 72.8 ps tns 0.0 ps hold wns 4.8 ps
+
+========================================  ============  ============  ============
+global route                              third pass    fourth pass   fourth pass
+                                          repaired      first route   repaired
+========================================  ============  ============  ============
+setup WNS at SS (ps)                      -37.7         -136.2        -50.1
+setup TNS at SS (ps)                      -85.9         -969.9        -440.6
+hold WNS at SS (ps)                       -39.6         -25.4         +7.1
+hold WNS at FF (ps)                       -79.8         -71.5         +4.8
+overflow                                  111           32            32
+cells                                     74,180        69,849        70,676
+========================================  ============  ============  ============
+
+Hold is met at both corners on the router's estimate for the first time,
+and the legalizing after the repair no longer undoes it, because the
+feedthrough links no longer need the north station's late clock to be
+made up. Setup is worse than in the third pass: the repair stops at
+``l2_s0_rd_valid`` (-50.1 ps), a port on the east edge, after 357 swaps
+and resizes. The database has 70,676 cells at 65.6% (SLVT 2.6%).
+
+Detailed routing was started on it with a bound of 10 passes at 14
+threads; its result is not part of this record.
+
+Open
+----
+
+- Detailed routing, the repair after routing, the final stage and a whole
+  sign-off run of this pass.
+- Setup at ``l2_s0_rd_valid`` and the clock-gate enables.
+- The links' slew after routing, which the repeaters are meant to bring
+  under 320 ps; it is not measured on this pass yet.
+- The estimate of a station's repeated clock feed, still about 20 ps low
+  for the south station's 240 um.
