@@ -183,10 +183,10 @@ overflow                                  111           32            32
 cells                                     74,180        69,849        70,676
 ========================================  ============  ============  ============
 
-Hold is met at both corners on the router's estimate for the first time,
-and the legalizing after the repair no longer undoes it, because the
-feedthrough links no longer need the north station's late clock to be
-made up. Setup is worse than in the third pass: the repair stops at
+Hold is met at both corners on the router's estimate for the first time.
+The third pass's misses at this stage were two feedthrough links into its
+late north station; here the north station lies within 7 ps of the mean
+arrival at the tree stage. Setup is worse than in the third pass: the repair stops at
 ``l2_s0_rd_valid`` (-50.1 ps), a port on the east edge, after 357 swaps
 and resizes. The database has 70,676 cells at 65.6% (SLVT 2.6%).
 
