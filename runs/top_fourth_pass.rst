@@ -202,8 +202,7 @@ Open
 - The links' slew. On the global routes of this database (read again with
   the router's estimate), 114 of the 543 repeater inputs and 120 of the
   north registers' data pins still exceed 320 ps at SS, with means of 235
-  and 224 ps; the worst, 1,204 ps and 1,155 ps, are bits 45 to 64, whose
-  repeaters stand furthest west of their registers. Their routes were not
-  read yet. The third pass had 268 links over the limit at this stage.
+  and 224 ps; the worst, 1,204 ps and 1,155 ps, lie among bits 45 to 64.
+  Their routes were not read yet. The third pass had 268 links over the limit at this stage.
 - The estimate of a station's repeated clock feed, still about 20 ps low
   for the south station's 240 um.
