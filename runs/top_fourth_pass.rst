@@ -203,6 +203,12 @@ Open
   the router's estimate), 114 of the 543 repeater inputs and 120 of the
   north registers' data pins still exceed 320 ps at SS, with means of 235
   and 224 ps; the worst, 1,204 ps and 1,155 ps, lie among bits 45 to 64.
-  Their routes were not read yet. The third pass had 268 links over the limit at this stage.
+  The router's guides of bits 60 and 64 run from their repeaters in
+  channel 0 (x = 205 um) west along the channel into the column
+  (x = 128 um), north through it on M2 and M3 and back east along the
+  north strip, with no M7 at all, while bit 300 (repeater in channel 1 at
+  258 um, inside the band) crosses the slices on M7. Why M7 west of the
+  band was refused is not known yet. The third pass had 268 links over the
+  limit at this stage.
 - The estimate of a station's repeated clock feed, still about 20 ps low
   for the south station's 240 um.
