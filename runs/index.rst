@@ -362,6 +362,16 @@ results are in the records.
      - 32
      - not run
      - 70,676, 65.6%
+   * - :doc:`top_fourth_pass` (detailed route)
+     - aau_top
+     - ``30895f7``
+     - detailed route, 10 passes
+     - not extracted
+     - 
+     - not extracted
+     - none
+     - 44
+     - 70,676 and fill
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`.

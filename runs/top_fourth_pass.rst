@@ -190,14 +190,43 @@ arrival at the tree stage. Setup is worse than in the third pass: the repair sto
 ``l2_s0_rd_valid`` (-50.1 ps), a port on the east edge, after 357 swaps
 and resizes. The database has 70,676 cells at 65.6% (SLVT 2.6%).
 
-Detailed routing was started on it with a bound of 10 passes at 14
-threads; its result is not part of this record.
+Detailed routing
+----------------
+
+Detailed routing of the global-route database, bounded at 10 passes with 14
+threads, took 3,039 s (peak 38.5 GB) and left 44 violations::
+
+    [INFO DRT-0199]   Number of violations = 51093.
+    [INFO DRT-0199]   Number of violations = 17935.
+    [INFO DRT-0199]   Number of violations = 15775.
+    [INFO DRT-0199]   Number of violations = 1727.
+    [INFO DRT-0199]   Number of violations = 449.
+    [INFO DRT-0199]   Number of violations = 162.
+    [INFO DRT-0199]   Number of violations = 115.
+    [INFO DRT-0199]   Number of violations = 111.
+    [INFO DRT-0199]   Number of violations = 95.
+    [INFO DRT-0199]   Number of violations = 60.
+    route_detail: 44 violations left
+
+The third pass left 2,622 after 8 passes in 9,556 s. Of the 44, 32 are
+shorts; 22 are on M6. 36 lie at the slices' east edge (x = 317 to
+319 um), among them 12 on feedthrough links, the class of the second
+pass's 5, and 4 in the column. The south strip, which held 2,494 of the
+third pass's violations, holds none.
+
+.. figure:: img/top_fourth_pass_routed.png
+   :width: 100%
+
+   The fourth pass after detailed routing, without the supply nets: the
+   feedthrough links on M7 over the slices, spread from the band's east
+   edge to about x = 150 um.
 
 Open
 ----
 
-- Detailed routing, the repair after routing, the final stage and a whole
-  sign-off run of this pass.
+- The 44 router violations at the slices' east edge and in the column,
+  the repair after routing, the final stage and a whole sign-off run of
+  this pass.
 - Setup at ``l2_s0_rd_valid`` and the clock-gate enables.
 - The links' slew. On the global routes of this database (read again with
   the router's estimate), 114 of the 543 repeater inputs and 120 of the

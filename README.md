@@ -55,8 +55,11 @@ three channels. Its tree stage leaves setup at -29.4 ps at SS and hold at
 -17.7 ps at SS and -48.6 ps at FF. Its global route overflows by 32 (87 in
 the third pass, 19,028 with all repeaters under their registers in the
 middle channel), and after the stage's repair hold is met on the router's
-estimate (+7.1 ps at SS, +4.8 ps at FF) with setup at -50.1 ps at SS; its
-detailed routing has not finished yet. The figures below name the run and the commit that gave them.
+estimate (+7.1 ps at SS, +4.8 ps at FF) with setup at -50.1 ps at SS. Its
+detailed routing leaves 44 violations after 10 passes (2,622 in the third
+pass), at the slices' east edge and in the column, and none in the south
+strip; the repair after routing, the final stage and sign-off of this pass
+have not run. The figures below name the run and the commit that gave them.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
