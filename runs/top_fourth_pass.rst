@@ -210,8 +210,8 @@ threads, took 3,039 s (peak 38.5 GB) and left 44 violations::
 
 The third pass left 2,622 after 8 passes in 9,556 s. Of the 44, 32 are
 shorts; 22 are on M6. 36 lie at the slices' east edge (x = 317 to
-319 um), among them 12 on feedthrough links, the class of the second
-pass's 5, and 4 in the column. The south strip, which held 2,494 of the
+319 um), where feedthrough links are named 12 times among their sources,
+the class of the second pass's 5, and 4 in the column. The south strip, which held 2,494 of the
 third pass's violations, holds none.
 
 .. figure:: img/top_fourth_pass_routed.png
