@@ -365,10 +365,10 @@ results are in the records.
    * - :doc:`top_fourth_pass` (detailed route)
      - aau_top
      - ``30895f7``
-     - detailed route, 10 passes
-     - not extracted
-     - 
-     - not extracted
+     - detailed route, 10 passes; extracted
+     - -92.7 (SS)
+     - -926.2
+     - -43.3 (SS), -20.8 (FF)
      - none
      - 44
      - 70,676 and fill

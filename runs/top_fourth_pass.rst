@@ -214,6 +214,19 @@ shorts; 22 are on M6. 36 lie at the slices' east edge (x = 317 to
 the class of the second pass's 5, and 4 in the column. The south strip, which held 2,494 of the
 third pass's violations, holds none.
 
+The repair stage after routing (``make eco-top``, 14 threads, 10 passes
+for its routing) was started on this database. Its extraction of the
+routed top gives, before any repair::
+
+    eco_before slow setup wns -92.7 ps tns -926.2 ps hold wns -43.3 ps
+    eco_before typical setup wns 1.2 ps tns 0.0 ps hold wns -27.0 ps
+    eco_before fast setup wns 54.5 ps tns 0.0 ps hold wns -20.8 ps
+    eco: 299 slew, capacitance or fanout violators, 1 register clock pins over 60 ps
+
+against -77.0 ps setup and -30.5 and -65.9 ps hold in the third pass. The
+endpoints behind these figures were not read yet, and the stage had not
+ended when this record was written.
+
 .. figure:: img/top_fourth_pass_routed.png
    :width: 100%
 

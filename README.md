@@ -58,8 +58,9 @@ middle channel), and after the stage's repair hold is met on the router's
 estimate (+7.1 ps at SS, +4.8 ps at FF) with setup at -50.1 ps at SS. Its
 detailed routing leaves 44 violations after 10 passes (2,622 in the third
 pass), at the slices' east edge and in the column, and none in the south
-strip; the repair after routing, the final stage and sign-off of this pass
-have not run. The figures below name the run and the commit that gave them.
+strip. On the extracted routes setup is -92.7 ps at SS and hold -43.3 ps
+at SS and -20.8 ps at FF; the repair after routing, the final stage and
+sign-off of this pass have not finished. The figures below name the run and the commit that gave them.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
