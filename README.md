@@ -65,8 +65,8 @@ sign-off of this pass have not finished. The figures below name the run and the 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, slice | 1.0 GHz at SS | routed, without repair: -57.0 ps at SS (TNS -296.9 ps); after the repair after routing: -145.3 ps on 6 endpoints (TNS -420.3 ps) | `runs/slice_repair_after_routing.rst`, `dcc26f7` |
-| core clock, top | 1.0 GHz at SS | second pass, final data (sign-off run of the timing and layout checks, 5 router violations left): setup -76.0 ps at SS on 64 endpoints; third pass after detailed routing (extracted, `91d4ffc`, `runs/top_third_pass.rst`): -77.0 ps at SS; fourth pass after the tree stage's repair (placement parasitics, `30895f7`, `runs/top_fourth_pass.rst`): -29.4 ps at SS, after global routing and its repair: -50.1 ps at SS | `runs/top_second_pass.rst`, `5bc9673` |
-| hold | met at SS and FF | slice routed: -46.3 ps at FF without repair, -13.3 ps on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top second pass, final data (sign-off run): -283.4 ps at SS and -215.6 ps at FF, not repaired; top third pass after the tree stage's repair: -37.6 ps at SS and -49.5 ps at FF, after detailed routing (extracted, 2,622 router violations left): -30.5 ps at SS and -65.9 ps at FF (`runs/top_third_pass.rst`, `91d4ffc`); top fourth pass after the tree stage's repair: -17.7 ps at SS and -48.6 ps at FF, after global routing and its repair: +7.1 ps at SS and +4.8 ps at FF on the router's estimate (`runs/top_fourth_pass.rst`, `30895f7`) | `runs/top_second_pass.rst`, `5bc9673` |
+| core clock, top | 1.0 GHz at SS | second pass, final data (sign-off run of the timing and layout checks, 5 router violations left): setup -76.0 ps at SS on 64 endpoints; third pass after detailed routing (extracted, `91d4ffc`, `runs/top_third_pass.rst`): -77.0 ps at SS; fourth pass after the tree stage's repair (placement parasitics, `30895f7`, `runs/top_fourth_pass.rst`): -29.4 ps at SS, after global routing and its repair: -50.1 ps at SS, after detailed routing (extracted, 44 router violations left): -92.7 ps at SS | `runs/top_second_pass.rst`, `5bc9673` |
+| hold | met at SS and FF | slice routed: -46.3 ps at FF without repair, -13.3 ps on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top second pass, final data (sign-off run): -283.4 ps at SS and -215.6 ps at FF, not repaired; top third pass after the tree stage's repair: -37.6 ps at SS and -49.5 ps at FF, after detailed routing (extracted, 2,622 router violations left): -30.5 ps at SS and -65.9 ps at FF (`runs/top_third_pass.rst`, `91d4ffc`); top fourth pass after the tree stage's repair: -17.7 ps at SS and -48.6 ps at FF, after global routing and its repair: +7.1 ps at SS and +4.8 ps at FF on the router's estimate, after detailed routing (extracted): -43.3 ps at SS and -20.8 ps at FF (`runs/top_fourth_pass.rst`, `30895f7`) | `runs/top_second_pass.rst`, `5bc9673` |
 | throughput | at least 3,900 results per 1,000 cycles | 4,000 | workload run, `9c22384` |
 | hit latency | at most 12 cycles | 9 | workload run, `9c22384` |
 | feedthrough | exactly two cycles | every beat two cycles later, across core resets | feedthrough run, `9c22384` |
