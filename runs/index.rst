@@ -372,6 +372,16 @@ results are in the records.
      - none
      - 44
      - 70,676 and fill
+   * - :doc:`top_fourth_pass` (repair after routing)
+     - aau_top
+     - ``30895f7``
+     - repair and routing of 888 nets, 10 passes; extracted; database deleted on the failed check
+     - -96.2 (SS)
+     - -325.3
+     - +8.0 (SS), -3.4 (FF)
+     - 
+     - 25
+     - 70,676 and 167 hold buffers
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`.

@@ -224,8 +224,29 @@ routed top gives, before any repair::
     eco: 299 slew, capacitance or fanout violators, 1 register clock pins over 60 ps
 
 against -77.0 ps setup and -30.5 and -65.9 ps hold in the third pass. The
-endpoints behind these figures were not read yet, and the stage had not
-ended when this record was written.
+stage then swapped or sized 306 cells (302 threshold swaps), added 167
+hold buffers and routed 888 changed nets again::
+
+    eco_legalized slow setup wns -67.7 ps tns -220.3 ps hold wns 7.9 ps
+    eco_legalized fast setup wns 73.6 ps tns 0.0 ps hold wns 5.0 ps
+    [INFO DRT-0199]   Number of violations = 4936.
+    [INFO DRT-0199]   Number of violations = 587.
+    [INFO DRT-0199]   Number of violations = 446.
+    [INFO DRT-0199]   Number of violations = 87.
+    [INFO DRT-0199]   Number of violations = 35.
+    eco: 25 routing violations left
+    eco_after slow setup wns -96.2 ps tns -325.3 ps hold wns 8.0 ps
+    eco_after typical setup wns -5.3 ps tns -7.8 ps hold wns 6.7 ps
+    eco_after fast setup wns 46.3 ps tns 0.0 ps hold wns -3.4 ps
+
+Its routing converged this time (the third pass's diverged at 13,543), and
+on the new extraction hold is met at SS and misses by 3.4 ps at FF, while
+setup TNS fell from -926.2 to -325.3 ps but WNS grew to -96.2 ps, as the
+slice's repair did with its detoured new wires (:doc:`slice_repair_after_routing`).
+The stage's check counts the 25 router violations as a failure, so ``make``
+deleted its database (``.DELETE_ON_ERROR``), and the final stage could not
+follow; its extracted parasitics (``6_4_eco.spef``) remain. The endpoints
+behind these figures were not read yet.
 
 .. figure:: img/top_fourth_pass_routed.png
    :width: 100%
@@ -237,9 +258,10 @@ ended when this record was written.
 Open
 ----
 
-- The 44 router violations at the slices' east edge and in the column,
-  the repair after routing, the final stage and a whole sign-off run of
-  this pass.
+- The router violations at the slices' east edge and in the column (44
+  after detailed routing, 25 after the repair), a repair stage whose
+  database survives its router's leftovers, the final stage and a whole
+  sign-off run of this pass.
 - Setup at ``l2_s0_rd_valid`` and the clock-gate enables.
 - The links' slew. On the global routes of this database (read again with
   the router's estimate), 114 of the 543 repeater inputs and 120 of the

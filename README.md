@@ -59,8 +59,10 @@ estimate (+7.1 ps at SS, +4.8 ps at FF) with setup at -50.1 ps at SS. Its
 detailed routing leaves 44 violations after 10 passes (2,622 in the third
 pass), at the slices' east edge and in the column, and none in the south
 strip. On the extracted routes setup is -92.7 ps at SS and hold -43.3 ps
-at SS and -20.8 ps at FF; the repair after routing, the final stage and
-sign-off of this pass have not finished. The figures below name the run and the commit that gave them.
+at SS and -20.8 ps at FF. The repair after routing then converged to 25
+router violations, with hold -3.4 ps at FF and setup -96.2 ps at SS (TNS
+-325.3 ps), but its database was deleted by the stage's failed check, so
+the final stage and sign-off of this pass have not run. The figures below name the run and the commit that gave them.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
