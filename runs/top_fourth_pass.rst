@@ -241,8 +241,10 @@ hold buffers and routed 888 changed nets again::
 
 Its routing converged this time (the third pass's diverged at 13,543), and
 on the new extraction hold is met at SS and misses by 3.4 ps at FF, while
-setup TNS fell from -926.2 to -325.3 ps but WNS grew to -96.2 ps, as the
-slice's repair did with its detoured new wires (:doc:`slice_repair_after_routing`).
+setup TNS fell from -926.2 to -325.3 ps but WNS grew to -96.2 ps. The
+slice's repair showed the same pattern, where a new cell's wire was
+detoured (:doc:`slice_repair_after_routing`); whether that is the cause
+here is not known.
 The stage's check counts the 25 router violations as a failure, so ``make``
 deleted its database (``.DELETE_ON_ERROR``), and the final stage could not
 follow; its extracted parasitics (``6_4_eco.spef``) remain. The endpoints
