@@ -351,13 +351,15 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 
-# Count what the router left
+# Count what the router left. The top keeps its database with leftovers, as
+# its routing stage does, so that the final stage and sign-off's routing
+# check list them.
 set violations 0
 if {[file exists $drc_report]} {
   set violations [regexp -all -line {^violation type} [exec cat $drc_report]]
 }
 puts "eco: $violations routing violations left"
-if {$violations} {
+if {$violations && !$top} {
   lappend flow_failures "detailed routing left $violations violations, see $drc_report"
 }
 
