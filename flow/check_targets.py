@@ -249,7 +249,7 @@ def ir_rails(path):
     with open(path) as report_file:
         report = json.load(report_file)
     result = report.get("checks", {}).get("ir", {})
-    if result.get("status") not in ("pass", "fail"):
+    if result.get("status") not in ("pass", "fail", "open"):
         return None
     rails = {}
     for item in result.get("items", []):

@@ -382,6 +382,16 @@ results are in the records.
      - 
      - 25
      - 70,676 and 167 hold buffers
+   * - :doc:`top_fourth_pass` (final, sign-off)
+     - aau_top
+     - ``f404530``
+     - repair run again with its database kept, final, GDS, whole sign-off run (``SIGNOFF FAIL`` on a stale pending row alone)
+     - -50.4 (SS, sign-off), -64.5 at two outputs
+     - -134.2 (sign-off)
+     - +8.0 (SS), -3.4 (FF)
+     - 
+     - 25 (sign-off: 22 shorts on M6, 3 spacing on M2)
+     - 71,117 without fill and taps
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`.

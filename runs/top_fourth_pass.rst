@@ -245,10 +245,123 @@ setup TNS fell from -926.2 to -325.3 ps but WNS grew to -96.2 ps. The
 slice's repair showed the same pattern, where a new cell's wire was
 detoured (:doc:`slice_repair_after_routing`); whether that is the cause
 here is not known.
-The stage's check counts the 25 router violations as a failure, so ``make``
-deleted its database (``.DELETE_ON_ERROR``), and the final stage could not
-follow; its extracted parasitics (``6_4_eco.spef``) remain. The endpoints
-behind these figures were not read yet.
+The stage's check counted the 25 router violations as a failure, so
+``make`` deleted its database (``.DELETE_ON_ERROR``). The stage now keeps
+its database with router leftovers at the top, as the routing stage does,
+and lists them for the final stage and sign-off (``f404530``). Run again
+on the same routed database at 14 threads, it gave the same figures to the
+picosecond and the same 25 violations.
+
+Final stage and sign-off
+------------------------
+
+The final stage (``make final-top``, 345 s) extracted the repaired top
+and wrote its GDS (83 s)::
+
+    final slow setup wns -96.4 ps tns -325.8 ps hold wns 8.0 ps
+    final typical setup wns -5.3 ps tns -7.8 ps hold wns 6.7 ps
+    final fast setup wns 46.6 ps tns 0.0 ps hold wns -3.4 ps
+    router violations 25
+    antenna nets 0
+
+``signoff run signoff/aau_top.toml --record -j 12`` on this final data
+(2,358 s) is the top's first whole sign-off run. It passes 21 checks: lock,
+size, placement, structure, grid, bench, design, crossings, equiv,
+coverage, parasitics, corners, gatesim, macros, power, rtl, mutants,
+exceptions, constrained, sdc and goals. DRC finds nothing with the kit's
+deck, and failed only on its stale pending row, which is removed, so the
+verdict was ``SIGNOFF FAIL`` on that row alone. Open::
+
+    fail setup/func/SS: -0.050366 ns, g_queue[0].u_queue.req_valid_reg/QN to u_order.u_last_gate.u_icg/ENA; 6 of 27655 endpoints miss
+    fail output_setup/func/SS: -0.064524 ns, l2_port_up[0]_reg/QN to l2_s0_rd_valid; 2 of 1819 endpoints miss
+    fail hold/func/FF: -0.003368 ns, pin_reset_n_reg/QN to l2_port_up[0]_reg/D; 2 of 27648 endpoints miss
+    fail slew/func/SS: 298 pins over; worst ft_out_data[64]_reg/D 1.096 ns (at most 0.32)
+    fail shorts (lvs): VDD to VSS to net13797 to net14076
+    fail drop/VDD: 5.8737 % (at most 2), 41.1 mV at u_slice0 (224.478, 32.751)
+    fail drop/VSS: 5.3024 % (at most 2), 37.1 mV at u_slice2 (224.478, 139.791)
+    fail rules/Metal_Spacing/M2: 3, rules/Short/M6: 22, shorts: 11 (routing)
+    fail port_skew/func/SS/core_clk: 0.29415 ns (at most 0.05), l2_port_up[0]_reg/CLK at 0.7173, mean 0.4231; 126 of 1968 port registers over
+    fail aau_slice (levels): build/signoff/aau_slice/report.json says OPEN
+
+Clock slew now passes (44.4 ps at TT at most, against 60 ps), and the run
+wrote its figures to ``runs/signoff.csv``.
+
+The shift mode has the same hold and slew misses. Against the second pass's
+sign-off, setup improves from -76.0 ps on 64 endpoints to -50.4 ps on 6,
+and hold from -283.4 ps at SS and -215.6 ps at FF on thousands of
+endpoints to -3.4 ps at FF on 2.
+
+The project's own checks on the same final data: ``make scan-shift-top``
+shifts all 50 chains (``SCAN SHIFT PASS``) and ``make xcheck-final`` passes
+both reset orders. ``flow/check_targets.py`` passes the outline, the slice's
+utilization, the channels, the SLVT share (slice 1.1%, top 3.0% of cells),
+the supply straps and the pin orders, and fails the IR split::
+
+    check_targets: info IR drop of aau_slice VDD 1.20%, VSS 1.06%, share 1.0% judged by sign-off
+    check_targets: info IR drop of aau_top VDD 5.87%, VSS 5.30%, share 2.0% judged by sign-off
+    check_targets: FAIL IR drop of VDD in both levels 7.08%, limit 3.0%
+    check_targets: FAIL IR drop of VSS in both levels 6.36%, limit 3.0%
+
+It first reported both IR checks as not run, because a check whose misses
+are all on the pending list has the status ``open`` in the sign-off report;
+the script now reads that status as a result. ``make flat-timing`` fails::
+
+    mode   corner  setup_wns_ps  setup_tns_ps  setup_failing  hold_wns_ps  hold_tns_ps  hold_failing
+    func   SS      -136.3        -1680.1       32             8.0          0.0          0
+    func   FF      93.6          0.0           0              -13.5        -111.4       14
+    shift  SS      4913.4        0.0           0              8.0          0.0          0
+    shift  FF      5180.4        0.0           0              -13.5        -111.4       14
+
+    corner  top_mean  slices_mean  skew_min  skew_mean  skew_max
+    SS      455.4     520.3        -114.4    47.1       219.7
+    FF      285.1     331.3        -87.0     41.2       182.9
+
+Flat setup fails inside the slices, on the slice's own path from
+``s2_kind[1]_reg`` to ``token_active_reg`` (:doc:`slice_repair_after_routing`).
+Flat hold fails at FF on the ``l2_*_valid`` outputs, launched by the
+``l2_port_up`` registers.
+
+Causes
+------
+
+``l2_s0_rd_valid`` and ``l2_s0_wb_valid`` are launched by
+``l2_port_up[0]_reg``, one of five registers that the floorplan leaves
+free beside the east pins. The tree builder put them in one cluster with
+the east end of the south strip and fed that leaf from the column through
+a wire of about 280 um::
+
+    426.0 ^ clkbuf_3_5_0_core_clk_regs/Y   (110.3, 89.9)
+    466.5 ^ wire15800/Y                    (196.2, 59.7)
+    628.9 ^ wire15799/Y                    (273.2, 8.9)
+    699.8 ^ clkbuf_leaf_74_core_clk_regs/Y (311.4, 8.6)
+    764.6 ^ l2_port_up[0]_reg/CLK          through eco_clkbuf_032736 (319.7, 86.1)
+
+The register is clocked 290 ps after the mean arrival, and the repair after
+routing added a clock buffer for its slew, which added 65 ps. The same late
+clock causes the hold misses at FF on its data input.
+
+The router violations are all at the slices' east edge but one (x = 130.5
+um, the west edge of ``u_slice3``). They are feedthrough links and their
+repeated halves that leave M7 for the east margin. The route of
+``net14149`` (repeater in channel 1 at x = 284 um to
+``ft_out_data[411]_reg`` at 293 um) runs east along channel 1 on M6 to
+x = 317.3 um, north on M7 over the rim of ``u_slice2`` to channel 2, and
+then north through the east margin on M2 and M3 to the north strip. Its
+M6 jogs at the slice's edge short to the slice's supply pins, which the LVS
+check reports as VDD shorted to VSS. The global router counts about 3 free
+M7 tracks in each 0.54 um of the band, where the detailed router has 7 (a
+pair of straps every 8 um leaves 100 of 125 tracks), so it sees about 420
+tracks for the 544 links in the 80 um band and sends the rest around.
+
+IR drop is checked by this version of sign-off with each slice's own power
+(49.32 mW from the slice's run) for the first time; the second pass read
+2.96% at the column's register files without it. The worst drop now lies at
+the slices. In the run's current file, the 207 vias from the top's M7
+straps to ``u_slice0``'s M6 supply pins carry 71.6 mA, at most 4.06 mA
+through one via against a mean of 0.35 mA, and the sum of segment currents
+inside the slice's outline is largest on M8. The analysis feeds a
+slice's current in at the centre of each of its supply pins, so that a
+few straps near x = 224.5 um carry most of it.
 
 .. figure:: img/top_fourth_pass_routed.png
    :width: 100%
@@ -260,21 +373,16 @@ behind these figures were not read yet.
 Open
 ----
 
-- The router violations at the slices' east edge and in the column (44
-  after detailed routing, 25 after the repair), a repair stage whose
-  database survives its router's leftovers, the final stage and a whole
-  sign-off run of this pass.
-- Setup at ``l2_s0_rd_valid`` and the clock-gate enables.
-- The links' slew. On the global routes of this database (read again with
-  the router's estimate), 114 of the 543 repeater inputs and 120 of the
-  north registers' data pins still exceed 320 ps at SS, with means of 235
-  and 224 ps; the worst, 1,204 ps and 1,155 ps, lie among bits 45 to 64.
-  The router's guides of bits 60 and 64 run from their repeaters in
-  channel 0 (x = 205 um) west along the channel into the column
-  (x = 128 um), north through it on M2 and M3 and back east along the
-  north strip, with no M7 at all, while bit 300 (repeater in channel 1 at
-  258 um, inside the band) crosses the slices on M7. Why M7 west of the
-  band was refused is not known yet. The third pass had 268 links over the
-  limit at this stage.
+- Setup at ``l2_s0_rd_valid`` and hold on the ``l2_port_up`` registers:
+  the five registers beside the east pins need a clock feed of their own
+  at the mean arrival.
+- Setup on four clock-gate enables (-50.4 ps at most) and two register
+  inputs.
+- The router's violations and the supply short that they make, and the
+  links' slew (298 pins at SS, worst 1.096 ns): the band must offer the
+  global router a track for every link.
+- IR drop (5.87% on VDD against 2.0%): the top's M8 and M9 and the bump
+  pattern.
+- Port skew at the port registers (126 over 50 ps at SS).
 - The estimate of a station's repeated clock feed, still about 20 ps low
   for the south station's 240 um.
