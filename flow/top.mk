@@ -4,11 +4,12 @@
 TOP := $(BUILD)/aau_top
 TOP_FILES := flow/aau_top.files
 TOP_RTL := $(shell grep -v -e '^\s*\#' -e '^\s*$$' $(TOP_FILES))
-# The feedthrough band is 80 um wide. At 54 um its links filled about 85% of
-# the M7 tracks left between the straps, and the router took 157 of the 544
-# off M7, through the east margin and the channels on M2 to M6, where they
-# broke the slew limit (358 pins, up to 1.36 ns at SS).
-TOP_FLOORPLAN := STRIP_ROWS=36 CHANNEL_ROWS=17 EAST_MARGIN=4 ASPECT=1.4 BAND_WIDTH=80
+# The feedthrough band is 150 um wide. The global router counts about 3 free
+# M7 tracks in each 0.54 um over the band, fewer than the detailed router's
+# 7, so at 80 um it saw 420 tracks for 544 links and sent links into the
+# east margin on M2 to M6, where their slew reached 1.1 ns at SS and 25
+# router violations were left (runs/top_fourth_pass.rst).
+TOP_FLOORPLAN := STRIP_ROWS=36 CHANNEL_ROWS=17 EAST_MARGIN=4 ASPECT=1.4 BAND_WIDTH=150
 # The column holds the top's logic at about 30% of its rows. At 0.80 the
 # placer packed it into one clump, where detailed routing left 23,996
 # violations on M2 to M4 after two passes; a trial at 0.55 (together with a

@@ -302,6 +302,41 @@ foreach iterm $slice_clock_pins {
 }
 close $feed_file
 
+# Choose the tree net that feeds each register left free beside the east
+# pins, aimed at the mean arrival, with its wire counted as for the stations
+# below and 20 ps for the register's own buffer. The tree builder clustered
+# these five registers with the south strip and fed them through a 280 um
+# wire from the column, so that one came 290 ps after the mean and its
+# output missed setup by 96 ps (runs/top_fourth_pass.rst).
+set margin_file [open $out_dir/reports/6_1_margin_feed.txt w]
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+  lassign [[$inst findITerm CLK] getAvgXY] found pin_x pin_y
+  set candidates {}
+  foreach entry $tree_nets {
+    lassign $entry net arrival x y
+    if {[string match clknet_station_* [$net getName]]} continue
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set estimate [expr {$arrival + 0.5 * $distance + 20.0}]
+    lappend candidates [list $net $estimate [expr {abs($estimate - $register_latency)}] $distance]
+  }
+  set best_error [lindex [lsort -real -index 2 $candidates] 0 2]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net estimate error distance
+    if {$error > $best_error + 10.0} continue
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  lassign $best parent estimate
+  puts $margin_file [list [$inst getName] [$parent getName]]
+  puts [format "cts: %s/CLK to be fed from %s, %.1f um away, estimate %.1f ps against %.1f ps" \
+    [$inst getName] [$parent getName] $best_distance $estimate $register_latency]
+}
+close $margin_file
+
 # Choose the tree net that feeds each station's root. The net's driver must
 # lie in the column or in the station's own strip, because the repair
 # session runs the wire in a line of repeaters down the column and along

@@ -38,6 +38,44 @@ foreach line [split [string trim [read $feed_file]] "\n"] {
 }
 close $feed_file
 
+# Hang each register beside the east pins on the net chosen for it, through
+# a buffer beside the register, and remove the buffers of its old branch
+# that are left without a load
+set margin_file [open $out_dir/reports/6_1_margin_feed.txt]
+foreach line [split [string trim [read $margin_file]] "\n"] {
+  lassign $line inst_name parent_name
+  set inst [$block findInst $inst_name]
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  set name [string map {\\ {} . _ / _ [ _ ] _} $inst_name]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_margin_$name]
+  set net [odb::dbNet_create $block clknet_margin_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $parent_name]
+  [$buffer findITerm Y] connect $net
+  $clock_pin disconnect
+  $clock_pin connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set removed 0
+  set old_nets [list $old_net]
+  while {[llength $old_nets]} {
+    set old_net [lindex $old_nets 0]
+    set old_nets [lrange $old_nets 1 end]
+    set iterms [$old_net getITerms]
+    if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal] || [llength [$old_net getBTerms]]} continue
+    set driver [[lindex $iterms 0] getInst]
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    lappend old_nets $input_net
+    incr removed
+  }
+  puts "cts: $inst_name/CLK clocked by [$buffer getName] from $parent_name, $removed buffers of its old branch removed"
+}
+close $margin_file
+
 # Feed each station's root from the net chosen for it, through a line of
 # repeaters at most 60 um apart that runs north or south from the net's
 # driver, in the column or the strip, and then along the station's strip.

@@ -112,12 +112,10 @@ halo_x = 1.08
 halo_y = 0.54
 design.evalTclString(f"cut_rows -halo_width_x {halo_x} -halo_width_y {halo_y}")
 
-# Centre the feedthrough band on the slices' eastern half, where they hold
-# no macros
+# End the feedthrough band at the slices' east edge
 band_width = snap(to_dbu(float(os.environ["BAND_WIDTH"])), site_width)
-band_centre = slice_x + 3 * slice_width // 4
-band_x0 = snap(band_centre - band_width // 2, site_width)
-band_x1 = band_x0 + band_width
+band_x1 = snap(slice_x + slice_width, site_width)
+band_x0 = band_x1 - band_width
 print(f"floorplan: feedthrough band from {to_um(band_x0):.3f} to {to_um(band_x1):.3f} um")
 
 # Group ports by interface, in edge order

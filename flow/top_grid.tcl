@@ -58,9 +58,10 @@ set m7_spacing 0.48
 set m7_pitch 8.0
 set m7_offset [pair_offset $margin_centre $m7_width $m7_spacing $m7_pitch $core_x0 0.016 0.064]
 
-# Bumps on a 40 um grid from 20 um, as many columns and rows as have their
-# whole pad on the die
-set bump_pitch 40.0
+# Bumps on a 30 um grid from 20 um, as many columns and rows as have their
+# whole pad on the die. With the slices' current counted, a 40 um grid lost
+# about 2% of the supply between the bumps and the M9 straps alone.
+set bump_pitch 30.0
 set bump_first 20.0
 set bump_pad 10.0
 set die_width [expr {double([$grid_die dx]) / $grid_dbu}]
@@ -68,12 +69,15 @@ set die_height [expr {double([$grid_die dy]) / $grid_dbu}]
 set bump_columns [expr {int(($die_width - $bump_first - $bump_pad / 2) / $bump_pitch) + 1}]
 set bump_rows [expr {int(($die_height - $bump_first - $bump_pad / 2) / $bump_pitch) + 1}]
 
-# M8 and M9 pairs every 20 um, one centred on each bump row and column
-set m8_width 1.6
+# M8 and M9 pairs every 10 um, one centred on each bump row and column and
+# one between. With the slices' current counted, pairs of 1.6 um straps
+# every 20 um dropped 5.9% on VDD over the slices, most of it along M8 and
+# M9 between the bumps. The kit allows straps of 2 um at most there.
+set m8_width 2.0
 set m8_spacing 0.8
-set m8_pitch 20.0
+set m8_pitch 10.0
 set m8_offset [pair_offset $bump_first $m8_width $m8_spacing $m8_pitch $core_y0]
-set m9_width 1.6
+set m9_width 2.0
 set m9_spacing 0.8
-set m9_pitch 20.0
+set m9_pitch 10.0
 set m9_offset [pair_offset $bump_first $m9_width $m9_spacing $m9_pitch $core_x0]

@@ -61,8 +61,9 @@ foreach net {VDD VSS} {
 check_supply_pins
 check_grid
 
-# Write the bump sources for IR analysis: on each bump's net, the M9 strap
-# points that lie under its pad, one point per strap at the bump's height
+# Write the bump sources for IR analysis: on each bump's net, points every
+# micron along each M9 strap under its pad, since the pad joins the strap
+# over its whole length
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sources {VDD {} VSS {}}
@@ -78,7 +79,9 @@ for {set column 0} {$column < $bump_columns} {incr column} {
         set x0 [expr {double([$box xMin]) / $dbu}]
         set x1 [expr {double([$box xMax]) / $dbu}]
         if {$x1 > $x - $bump_pad / 2 && $x0 < $x + $bump_pad / 2} {
-          lappend points [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2}] $y]
+          for {set step 0} {$step <= $bump_pad} {incr step} {
+            lappend points [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2}] [expr {$y - $bump_pad / 2 + $step}]]
+          }
         }
       }
     }
