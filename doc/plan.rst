@@ -347,7 +347,7 @@ Strips, channels and margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A feedthrough station has 544 scan registers, or 198 µm². Spread along the
-80 µm band in a 10 µm strip it has 800 µm² and sits near 24% before its
+150 µm band in a 10 µm strip it has 1,500 µm² and sits near 13% before its
 clock gates and buffers. The strips are about 10 µm high for that reason,
 and they run from the column to the east edge.
 
@@ -373,18 +373,20 @@ of a 45 µm band had too few tracks left, so it spread the bits over the
 slices and overflowed there by 129,000 on M3. A 54 µm band routed without
 overflow, but the bits then filled about 85% of its free tracks, and the
 detailed router moved 157 of the 544 bits off M7 into the east margin and
-the channels on M2 to M6, where their slew reached 1.36 ns at SS. The band
-is therefore 80 µm wide, so that the bits fill about 57% of its free tracks.
-It is centred on the slices' eastern half, from 231.44 to 311.42 µm east of
-the AAU's west edge, and each station is spread along it in its strip.
+the channels on M2 to M6, where their slew reached 1.36 ns at SS. The global
+router, however, counts only about 3 free M7 tracks in each 0.54 µm gcell,
+against the detailed router's 7, so it saw about 420 tracks for the 544
+links in an 80 µm band and again sent links through the east margin, where
+they shorted to the slices' supply pins. The band is therefore 150 µm wide,
+about 830 tracks to the global router, and ends at the slices' east edge,
+from 168.43 to 318.44 µm east of the AAU's west edge. Each station is
+spread along it in its strip.
 
 The M7 route between the stations is about 210 µm long. At the kit's M7
 resistance and capacitance (12.5 Ω and 0.147 fF a micron) it has 2.6 kΩ and
 31 fF, but the extracted links reached 3.4 kΩ and 45 fF, and half of them
 broke the 320 ps slew limit at the north station with any driver. Each link
-therefore has one ``BUFx4f`` repeater in a channel. The global router counts
-about 420 free M7 tracks in the band, fewer than the 544 links, so the links
-must spread west of the band over the slices. The repeaters stand in bit
+therefore has one ``BUFx4f`` repeater in a channel. The repeaters stand in bit
 order 0.22 µm apart over 119.5 µm that ends at the band's east edge, dealt
 in turn to the three channels, so that no channel takes more than a third
 of the links' jogs.
@@ -411,7 +413,7 @@ channels            187.92 x 4.57       130.52, 59.12 and
                                         130.52, 166.55
 north strip         191.92 x 10.05      130.52, 220.26
 east margin         4.00 x 210.28       318.44, 9.98
-feedthrough band    80 x 230.31         231.44, 0
+feedthrough band    150 x 230.31        168.43, 0
 ==================  ==================  ===================
 
 The outline is 322.434 x 230.310 µm, or 74,260 µm². The strips and the
@@ -501,16 +503,25 @@ with no minimum delay outside. Each feedthrough input also gets one or two
 of the kit's slowest hold buffers beside its register, so that the hold
 repair does not fill the station's rows with small buffers.
 
+The five registers that drive the east pins (``l2_link_up`` and each
+slice's copy of the L2 link state) stand beside those pins, outside the
+column. Each gets a clock buffer of its own, fed from the tree net whose
+arrival, with its wire counted at 0.5 ps a micron, brings the register to
+the mean arrival. Left to the tree builder, they shared a leaf at the east
+end of the south strip, fed from the column through 280 µm of wire, and one
+was clocked 290 ps after the mean.
+
 =============================  ======================================
 Figure                         Measured
 =============================  ======================================
 slice insertion delay          300.4 ps at SS (routed slice's views)
-south station registers        452.4 ps against a mean of 475.9 ps
-north station registers        482.2 ps against a mean of 475.9 ps
+south station registers        434.2 ps against a mean of 461.7 ps
+north station registers        461.3 ps against a mean of 461.7 ps
+east registers                 440.1 to 500.7 ps
 =============================  ======================================
 
-The station figures are at SS on placement parasitics, at the top's tree
-stage (``runs/top_fourth_pass.rst``).
+The station and east register figures are at SS on placement parasitics,
+at the top's tree stage (``runs/top_fifth_pass.rst``).
 
 Signals cross between ``core_clk`` and ``fab_clk`` only through
 synchronizers, in the AHB handshake crossings and for single status bits
@@ -626,16 +637,21 @@ adds three layers:
 - M7, north and south, a VDD and VSS pair about every 8 µm across the whole
   AAU, over all of each slice, its macro half included, with vias to the
   slice's M6 strap pins where they cross
-- M8, east and west, a pair every 20 µm, one centred on each bump row
-- M9, north and south, a pair every 20 µm, one centred on each bump column
+- M8, east and west, a pair of 2 µm straps every 10 µm, one centred on
+  each bump row and one between
+- M9, north and south, a pair of 2 µm straps every 10 µm, one centred on
+  each bump column and one between
 
-The grid is fed from bumps on a 40 µm grid whose first site is 20 µm from
-the AAU's lower left corner in both directions, seven columns by five rows.
-VDD and VSS alternate along each row and column. The bumps of one net are
-thus staggered, 80 µm apart along a row and offset by 40 µm from one row to
-the next. That gives 18 VDD and 17 VSS sites. The IR run models each bump as
-source points on the M9 straps of its net that lie under a 10 µm pad centred
-on the site. This bump pattern is the plan, and the die's bump map replaces
+The grid is fed from bumps on a 30 µm grid whose first site is 20 µm from
+the AAU's lower left corner in both directions, ten columns by seven rows.
+VDD and VSS alternate along each row and column, which gives 35 sites of
+each. The IR run models each bump as source points every micron along the
+M9 strap of its net that lies under a 10 µm pad centred on the site. Each
+slice draws 49.3 mW in the workload run, 197 mW of the AAU's 239 mW, and the
+top's grid carries it to the slices' M6 strap pins. With that current, M8
+and M9 pairs of 1.6 µm straps every 20 µm and bumps on a 40 µm grid dropped
+5.87% at the top (``runs/top_fourth_pass.rst``). 2 µm is the widest strap
+that the kit allows on M8 and M9. This bump pattern is the plan, and the die's bump map replaces
 it when chip integration supplies one.
 
 The specification allows a static drop of 3% on each rail across both

@@ -392,6 +392,26 @@ results are in the records.
      - 
      - 25 (sign-off: 22 shorts on M6, 3 spacing on M2)
      - 71,117 without fill and taps
+   * - :doc:`top_fifth_pass` (tree stage)
+     - aau_top
+     - ``98ac75f``
+     - clock tree, setup and hold repair
+     - -6.4 (SS)
+     - -6.4
+     - -9.3 (SS), -24.5 (FF), 12,676 hold buffers
+     - not run
+     - not run
+     - 68,787, 65.4%
+   * - :doc:`top_fifth_pass` (global route)
+     - aau_top
+     - ``98ac75f``
+     - global route and its repair
+     - +20.2 (SS)
+     - 0
+     - +7.7 (SS), +5.0 (FF)
+     - 20
+     - not run
+     - 68,950, 65.4%
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`.
