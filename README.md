@@ -38,8 +38,15 @@ now that each slice counts with its own 49.3 mW). The east outputs and the
 port skew come from five registers beside the east pins that the tree
 clocks 290 ps after the mean; the router violations and the slew from
 links that the global router sends off M7, since it counts about 420 M7
-tracks for 544 links in the 80 um band. The figures below name the run and
-the commit that gave them.
+tracks for 544 links in the 80 um band. The fifth pass
+(`runs/top_fifth_pass.rst`, `98ac75f`) widens the band to 150 um, doubles
+the M8 and M9 straps and puts the bumps on a 30 um grid, and feeds each of
+the five east registers from a tree net chosen for the mean arrival. After
+its global-route stage setup and hold are met at both corners on the
+router's estimate (setup +20.2 ps at SS, hold +5.0 ps at FF), with an
+overflow of 20; its detailed routing, repair, final stage and sign-off are
+not recorded yet. The figures below name the run and the commit that gave
+them.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
