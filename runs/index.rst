@@ -412,6 +412,16 @@ results are in the records.
      - 20
      - not run
      - 68,950, 65.4%
+   * - :doc:`top_fifth_pass` (detailed route)
+     - aau_top
+     - ``98ac75f``
+     - detailed routing, 10 passes; repair after routing stopped at 2,725 violations
+     - -58.4 (SS, extracted)
+     - -6,574.8
+     - +4.7 (SS), -12.4 (FF)
+     - 
+     - 2,912
+     - 68,950
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`.

@@ -125,3 +125,55 @@ where links such as ``u_feedthrough.middle_data[371]`` and ``[408]`` step
 sideways with no horizontal track left, and a few at their west edge
 (x = 130.0 um). The band ends exactly at that edge, so its last links run
 on the M7 tracks next to the margin's strap pair.
+
+Detailed routing
+----------------
+
+Detailed routing of the global-route database, bounded at 10 passes with 12
+threads, took 7,805 s (peak 38.6 GB) and left 2,912 violations, against 44
+in the fourth pass::
+
+    [INFO DRT-0199]   Number of violations = 58229.
+    [INFO DRT-0199]   Number of violations = 24795.
+    [INFO DRT-0199]   Number of violations = 22876.
+    [INFO DRT-0199]   Number of violations = 6464.
+    [INFO DRT-0199]   Number of violations = 4539.
+    [INFO DRT-0199]   Number of violations = 3448.
+    [INFO DRT-0199]   Number of violations = 3196.
+    route_detail: 2912 violations left
+
+2,859 of them lie in the column, 2,728 in a strip 6 um wide, x = 111.8 to
+117.6 um and y = 84.5 to 109.8 um, just west of the pin edges of
+``u_order_ram0`` and ``u_order_ram1`` (x = 120.0 um), on M2 to M5: end-of-line
+keep-out (423 on M2, 342 on M3, 346 on M4) and shorts (267 on M2, 268 on
+M3, 146 on M4). The fourth pass had 4 in the column. The floorplan of the
+column and its macros did not change, so the cause is in this pass's
+placement or tree near those pins, which was not read yet. The slices' east
+edge, which held the fourth pass's violations, now holds 47 (x = 300 um
+and east).
+
+The repair stage after routing (``make eco-top``, 14 threads) started on
+this database. Its extraction, before any change::
+
+    eco_before slow setup wns -58.4 ps tns -6574.8 ps hold wns 4.7 ps
+    eco_before typical setup wns 172.1 ps tns 0.0 ps hold wns -4.7 ps
+    eco_before fast setup wns 209.1 ps tns 0.0 ps hold wns -12.4 ps
+    eco_repaired slow setup wns 15.5 ps tns 0.0 ps hold wns 16.3 ps
+    eco_repaired fast setup wns 209.1 ps tns 0.0 ps hold wns 5.0 ps
+
+With 69 cells changed and 137 nets to route again, its routing stood at
+2,725 violations after 8 passes when the run had to be stopped, so this
+pass has no final database yet. The large TNS before repair is not
+explained yet; the congested routes beside the register files are the
+first suspect.
+
+Open
+----
+
+- The routing congestion beside the order-table register files: read the
+  placement and the routes there, then route again.
+- The repair after routing, the final stage and a whole sign-off run of
+  this pass, with the IR drop of the new grid.
+- The links and the east edge's gcells, where 19 of the 20 global-route
+  overflows lie; a band that stops a few micrometres short of the slices'
+  east edge would keep the last links off the margin's strap pair.

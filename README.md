@@ -44,8 +44,11 @@ the M8 and M9 straps and puts the bumps on a 30 um grid, and feeds each of
 the five east registers from a tree net chosen for the mean arrival. After
 its global-route stage setup and hold are met at both corners on the
 router's estimate (setup +20.2 ps at SS, hold +5.0 ps at FF), with an
-overflow of 20; its detailed routing, repair, final stage and sign-off are
-not recorded yet. The figures below name the run and the commit that gave
+overflow of 20. Its detailed routing, however, left 2,912 violations,
+2,728 of them in a 6 um strip of the column beside the order table's
+register files, and its repair after routing was stopped at 2,725, so it
+has no final database or sign-off run yet; the fourth pass stays the
+reference with a whole sign-off run. The figures below name the run and the commit that gave
 them.
 
 | target | specification | measured | run, commit |
@@ -78,7 +81,8 @@ flow to GDS with a whole sign-off run, the scan shift of every chain and the
 four-state check on final netlists, and the flat timing and rebuild
 scripts.
 
-Open: the slice's setup on six endpoints (the detoured wire of a new hold
+Open: the fifth pass's routing congestion beside the order table's
+register files, and its repair, final stage and sign-off; the slice's setup on six endpoints (the detoured wire of a new hold
 buffer), hold on three, slew at four to six pins, port skew and its IR
 share; at the top, the clock of the five registers beside the east pins
 (setup at the east outputs, hold, port skew), setup on four clock-gate
