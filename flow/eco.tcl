@@ -280,6 +280,7 @@ puts "eco: $changed new or resized cells"
 if {$top} {
   move_off_slices
   join_fences
+  pad_pin_edges
 }
 detailed_placement
 foreach inst $locked {

@@ -9,7 +9,10 @@ TOP_RTL := $(shell grep -v -e '^\s*\#' -e '^\s*$$' $(TOP_FILES))
 # 7, so at 80 um it saw 420 tracks for 544 links and sent links into the
 # east margin on M2 to M6, where their slew reached 1.1 ns at SS and 25
 # router violations were left (runs/top_fourth_pass.rst).
-TOP_FLOORPLAN := STRIP_ROWS=36 CHANNEL_ROWS=17 EAST_MARGIN=4 ASPECT=1.4 BAND_WIDTH=150
+# It ends 4.32 um short of the slices' east edge, since ending at the edge put
+# 19 of the fifth pass's 20 global-route overflows in the gcells over it
+# (runs/top_fifth_pass.rst).
+TOP_FLOORPLAN := STRIP_ROWS=36 CHANNEL_ROWS=17 EAST_MARGIN=4 ASPECT=1.4 BAND_WIDTH=150 BAND_EAST_GAP=4.32
 # The column holds the top's logic at about 30% of its rows. At 0.80 the
 # placer packed it into one clump, where detailed routing left 23,996
 # violations on M2 to M4 after two passes; a trial at 0.55 (together with a

@@ -143,6 +143,7 @@ move_off_slices
 
 # Legalize the tree buffers, each in its fence
 join_fences
+pad_pin_edges
 detailed_placement
 
 # Read the constraints again with the tree built, so that port delays count
@@ -218,6 +219,7 @@ set_dont_use $hold_cells
 # Legalize the repairs
 move_off_slices
 join_fences
+pad_pin_edges
 detailed_placement
 global_connect
 if {[catch {check_placement -verbose -report_file $out_dir/reports/6_1_placement.txt} message]} {

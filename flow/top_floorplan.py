@@ -112,9 +112,13 @@ halo_x = 1.08
 halo_y = 0.54
 design.evalTclString(f"cut_rows -halo_width_x {halo_x} -halo_width_y {halo_y}")
 
-# End the feedthrough band at the slices' east edge
+# End the feedthrough band BAND_EAST_GAP short of the slices' east edge. Ending
+# at the edge, its last links took the M7 tracks beside the east margin's
+# strap pair, and 19 of the 20 global-route overflows of the fifth pass lay
+# in the gcells over that edge (runs/top_fifth_pass.rst).
 band_width = snap(to_dbu(float(os.environ["BAND_WIDTH"])), site_width)
-band_x1 = snap(slice_x + slice_width, site_width)
+band_gap = snap(to_dbu(float(os.environ["BAND_EAST_GAP"])), site_width)
+band_x1 = snap(slice_x + slice_width - band_gap, site_width)
 band_x0 = band_x1 - band_width
 print(f"floorplan: feedthrough band from {to_um(band_x0):.3f} to {to_um(band_x1):.3f} um")
 

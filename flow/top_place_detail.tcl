@@ -106,6 +106,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 5 -max_repairs_p
 # it, then legalize
 move_off_slices
 join_fences
+pad_pin_edges
 detailed_placement
 optimize_mirroring
 global_connect

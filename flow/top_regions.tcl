@@ -188,3 +188,47 @@ proc write_region_summary {report_file} {
   puts [string trim [read [set input [open $report_file]]]]
   close $input
 }
+
+# Pad the cells in front of the register files' pin edges. The fifth pass's
+# repairs and tree packed the 5 um by 20 um area in front of u_order_ram0 and
+# u_order_ram1 from 52% after global placement to 94% after the tree stage
+# (hold and tie cells for the register files' inputs, gated clock buffers),
+# where every M4 track is a pin's, and detailed routing left 2,728 violations
+# there (runs/top_fifth_pass.rst). Each cell whose centre lies within
+# PIN_EDGE_DEPTH of a register file's west edge, over its height, gets two
+# sites of padding on each side for the next legalization. The padding lives
+# in the session only, so each stage calls this before detailed_placement.
+set ::pin_edge_depth 10.0
+set ::pin_edge_padding 2
+proc pad_pin_edges {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set depth [expr {round($::pin_edge_depth * $dbu)}]
+  set zones {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "aau_slice"} continue
+    set box [$inst getBBox]
+    lappend zones [list [expr {[$box xMin] - $depth}] [expr {[$box yMin] - $dbu}] [$box xMin] [expr {[$box yMax] + $dbu}]]
+  }
+  if {[llength $zones] != 3} {
+    error "regions: expected the 3 register files' pin edges, found [llength $zones]"
+  }
+  set padded 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst getPlacementStatus] in {FIRM FIXED COVER}} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach zone $zones {
+      lassign $zone x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        dpl::set_padding_inst $inst $::pin_edge_padding $::pin_edge_padding
+        incr padded
+        break
+      }
+    }
+  }
+  puts "regions: $padded cells in front of the register files' pins padded by $::pin_edge_padding sites a side"
+}

@@ -64,6 +64,7 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 move_off_slices
 join_fences
+pad_pin_edges
 detailed_placement
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $out_dir/reports/6_2_congestion_repaired.rpt
