@@ -148,7 +148,7 @@ in the fourth pass::
 keep-out (423 on M2, 342 on M3, 346 on M4) and shorts (267 on M2, 268 on
 M3, 146 on M4). The fourth pass had 4 in the column. The floorplan of the
 column and its macros did not change, so the cause is in this pass's
-placement or tree near those pins, which was not read yet. The slices' east
+placement or tree near those pins (read below). The slices' east
 edge, which held the fourth pass's violations, now holds 47 (x = 300 um
 and east).
 
@@ -167,11 +167,45 @@ pass has no final database yet. The large TNS before repair is not
 explained yet; the congested routes beside the register files are the
 first suspect.
 
+Cause of the congestion
+-----------------------
+
+Cell area in the column was read from the stage databases in 2 um by 4 um
+bins west of the register files (own script, not committed), counting cells
+by their centre. In the 5 um by 20 um area x = 112 to 117 um, y = 86 to
+106 um, where the violations lie:
+
+=====================  ============  ============
+stage                  fourth pass   fifth pass
+=====================  ============  ============
+global placement       52.4%         51.5%
+detailed placement     61.3%         77.4%
+tree stage             73.5%         93.5%
+=====================  ============  ============
+
+while the 18 um by 60 um area around it held 45% and 47% after the tree
+stage. Global placement left the area as in the fourth pass. Repair and
+legalization after it added 131 cells there (64 tie cells of the register
+files' inputs, 32 AO21 cells, wire buffers) and moved 82 in; the tree stage
+added 102 hold buffers, 21 BUFx12f gated-clock buffers and clock loads.
+Single bins reached 100 to 105%. The area lies in front of the register
+files' M4 pin edges, where nearly every M4 track carries a pin's wire
+(208 signal pins a macro over 33.6 um), so its cells' pins have to be
+reached on M2 and M3 alone. The fourth pass, 74% there, left 4 violations
+in the column.
+
+A trial on this pass's tree-stage database (own script, not committed)
+padded every cell whose centre lies within 10 um of a register file's
+pin edge by two sites on each side and legalized again: 4,824 cells moved
+(mean 3.3 um, at most 18.2 um), and no 2 um by 4 um bin in x = 112 to
+118 um exceeded 87% (105% before). That padding is what the next pass
+applies at every legalization.
+
 Open
 ----
 
-- The routing congestion beside the order-table register files: read the
-  placement and the routes there, then route again.
+- The routing congestion beside the order-table register files: padding
+  in front of their pin edges, in the next pass.
 - The repair after routing, the final stage and a whole sign-off run of
   this pass, with the IR drop of the new grid.
 - The links and the east edge's gcells, where 19 of the 20 global-route
