@@ -283,6 +283,9 @@ if {$top} {
   pad_pin_edges
 }
 detailed_placement
+if {$top} {
+  unpad_pin_edges
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

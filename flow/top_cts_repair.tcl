@@ -145,6 +145,7 @@ move_off_slices
 join_fences
 pad_pin_edges
 detailed_placement
+unpad_pin_edges
 
 # Read the constraints again with the tree built, so that port delays count
 # from the registers' mean clock arrival
@@ -221,6 +222,7 @@ move_off_slices
 join_fences
 pad_pin_edges
 detailed_placement
+unpad_pin_edges
 global_connect
 if {[catch {check_placement -verbose -report_file $out_dir/reports/6_1_placement.txt} message]} {
   lappend flow_failures "check_placement: $message"

@@ -108,6 +108,7 @@ move_off_slices
 join_fences
 pad_pin_edges
 detailed_placement
+unpad_pin_edges
 optimize_mirroring
 global_connect
 

@@ -197,7 +197,9 @@ proc write_region_summary {report_file} {
 # there (runs/top_fifth_pass.rst). Each cell whose centre lies within
 # PIN_EDGE_DEPTH of a register file's west edge, over its height, gets two
 # sites of padding on each side for the next legalization. The padding lives
-# in the session only, so each stage calls this before detailed_placement.
+# in the session only, so each stage calls this before detailed_placement,
+# and unpad_pin_edges after it: the padding spreads the cells, and is no rule
+# that the placement check should hold them to.
 set ::pin_edge_depth 10.0
 set ::pin_edge_padding 2
 proc pad_pin_edges {} {
@@ -215,6 +217,7 @@ proc pad_pin_edges {} {
     error "regions: expected the 3 register files' pin edges, found [llength $zones]"
   }
   set padded 0
+  set ::pin_edge_padded {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst getPlacementStatus] in {FIRM FIXED COVER}} continue
     if {[[$inst getMaster] getType] ne "CORE"} continue
@@ -225,10 +228,18 @@ proc pad_pin_edges {} {
       lassign $zone x0 y0 x1 y1
       if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
         dpl::set_padding_inst $inst $::pin_edge_padding $::pin_edge_padding
+        lappend ::pin_edge_padded $inst
         incr padded
         break
       }
     }
   }
   puts "regions: $padded cells in front of the register files' pins padded by $::pin_edge_padding sites a side"
+}
+
+proc unpad_pin_edges {} {
+  foreach inst $::pin_edge_padded {
+    dpl::set_padding_inst $inst 0 0
+  }
+  set ::pin_edge_padded {}
 }

@@ -66,6 +66,7 @@ move_off_slices
 join_fences
 pad_pin_edges
 detailed_placement
+unpad_pin_edges
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $out_dir/reports/6_2_congestion_repaired.rpt
 global_connect
