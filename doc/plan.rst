@@ -378,9 +378,11 @@ router, however, counts only about 3 free M7 tracks in each 0.54 µm gcell,
 against the detailed router's 7, so it saw about 420 tracks for the 544
 links in an 80 µm band and again sent links through the east margin, where
 they shorted to the slices' supply pins. The band is therefore 150 µm wide,
-about 830 tracks to the global router, and ends at the slices' east edge,
-from 168.43 to 318.44 µm east of the AAU's west edge. Each station is
-spread along it in its strip.
+about 830 tracks to the global router, and ends 4.32 µm short of the
+slices' east edge, from 164.11 to 314.12 µm east of the AAU's west edge
+(ending at the edge, 19 of 20 global-route overflows lay in the gcells over
+it; 4.32 µm short, 37 of 39 still do, ``runs/top_sixth_pass.rst``). Each
+station is spread along it in its strip.
 
 The M7 route between the stations is about 210 µm long. At the kit's M7
 resistance and capacitance (12.5 Ω and 0.147 fF a micron) it has 2.6 kΩ and
@@ -413,7 +415,7 @@ channels            187.92 x 4.57       130.52, 59.12 and
                                         130.52, 166.55
 north strip         191.92 x 10.05      130.52, 220.26
 east margin         4.00 x 210.28       318.44, 9.98
-feedthrough band    150 x 230.31        168.43, 0
+feedthrough band    150 x 230.31        164.11, 0
 ==================  ==================  ===================
 
 The outline is 322.434 x 230.310 µm, or 74,260 µm². The strips and the
@@ -448,6 +450,14 @@ and order logic. Each request queue and each return register lies beside its
 slice, a few tens of microns from the slice's west pins, and reaches them
 over the macros on M5 to M7. The AHB slave and the rest of the ``fab_clk``
 logic lie at the north end of the column, next to their pins.
+
+Nearly every M4 track in front of a register file's pin edge carries one of
+its 208 signal pins' wires, so the cells there are reached on M2 and M3
+alone. Every legalization of the top pads the cells within 10 µm of those
+edges by two sites a side: without it, repair and the tree packed that
+strip to 94% and detailed routing left 2,728 violations there
+(``runs/top_fifth_pass.rst``); with it the strip stays at 78%
+(``runs/top_sixth_pass.rst``).
 
 Pins
 ~~~~

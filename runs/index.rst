@@ -422,6 +422,26 @@ results are in the records.
      - 
      - 2,912
      - 68,950
+   * - :doc:`top_sixth_pass` (tree stage)
+     - aau_top
+     - ``7c95339``
+     - clock tree, setup and hold repair, with pin-edge padding
+     - +13.8 (SS)
+     - 0
+     - -46.7 (SS), -55.3 (FF), 16,272 hold buffers
+     - not run
+     - not run
+     - 70,546, 65.5%
+   * - :doc:`top_sixth_pass` (global route)
+     - aau_top
+     - ``7c95339``
+     - global route and its repair
+     - +1.1 (SS)
+     - 0
+     - +20.2 (SS), +4.0 (FF)
+     - 40
+     - not run
+     - 71,805, 65.7%
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`.

@@ -1,0 +1,111 @@
+Top: sixth pass, padding in front of the register files' pins
+==============================================================
+
+The fifth pass (:doc:`top_fifth_pass`) met timing at both corners after
+global routing, but its detailed routing left 2,912 violations, 2,728 of
+them in front of the pin edges of ``u_order_ram0`` and ``u_order_ram1``,
+where repair, legalization and the tree stage had packed cells to 94%.
+This pass takes the top again from its floorplan on the same slice views,
+at 12 threads (flow ``d587816`` with ``7c95339``), with two changes:
+
+- Padding in front of the register files' pins (``pad_pin_edges`` in
+  ``flow/top_regions.tcl``). Before every legalization of the top (detailed
+  placement, both legalizations of the tree stage, the global-route stage
+  and the repair after routing), each cell whose centre lies within 10 um
+  of a register file's west edge, over its height, gets two sites of
+  padding on each side; the padding is taken off after the legalization.
+  The first try kept it, and the tree stage's placement check failed
+  (DPL-0033, 8 padded cells).
+- The feedthrough band ends 4.32 um short of the slices' east edge
+  (``BAND_EAST_GAP`` in ``flow/top.mk``), 164.106 to 314.118 um, against the
+  fifth pass's overflows in the gcells over that edge.
+
+Placement and tree
+------------------
+
+Cell area by cell centre in the 5 um by 20 um area x = 112 to 117 um,
+y = 86 to 106 um (own script, not committed), and the fullest 2 um by 4 um
+bin within 10 um of the register files' pin edges:
+
+=====================  ==============  ==============
+stage                  fifth pass      sixth pass
+=====================  ==============  ==============
+global placement       51.5%           51.6%
+detailed placement     77.4%           74.5%
+tree stage             93.5%           78.3%
+global route           93.5%           78.2%
+fullest bin, GR        105%            82%
+=====================  ==============  ==============
+
+.. image:: img/top_pin_edge_fifth_sixth.png
+
+*Cells in front of ``u_order_ram0`` and ``u_order_ram1`` (x = 90 to 130 um,
+y = 70 to 130 um) at the global-route stage, fifth pass on the left, sixth
+on the right (``save_image`` of each ``6_2_route_global.odb``).*
+
+.. image:: img/top_sixth_pass_placed.png
+
+*The sixth pass after detailed placement (the flow's own picture,
+``reports/5_place_detail.png``, scaled down).*
+
+The cells pushed out of that strip now fill a bin 20 um from the pin edge
+(x = 100 to 102 um, y = 108 to 112 um) to 100% at the global-route stage.
+
+Detailed placement: setup +9.6 ps, hold +10.2 ps at SS, 51,041 cells,
+63.1%. The tree stage::
+
+    cts: south station registers at 410.8 ps, all registers at 474.6 ps
+    cts: north station registers at 500.6 ps, all registers at 474.6 ps
+    [INFO RSZ-0032] Inserted 16272 hold buffers.
+    cts_repaired slow setup wns 13.8 ps tns 0.0 ps hold wns -46.7 ps
+    cts_repaired fast setup wns 204.5 ps tns 0.0 ps hold wns -55.3 ps
+
+against 11,589 hold buffers and hold -9.3 and -24.5 ps in the fifth pass.
+The padded legalizations moved the tree's own buffers in the strip (21
+gated-clock BUFx12f cells stood there in the fifth pass) after the tree was
+built, and the legalization after hold repair moved the new hold buffers;
+the worst hold paths after it start at ``u_append.u_held.entry`` registers.
+Clock cells should be left unpadded; that is not done yet. The stations
+also lie further from the mean than in the fifth pass (434.2 and 461.3 ps
+against 461.7 ps there).
+
+Global routing
+--------------
+
+The stage took 2,565 s (917 s in the fifth pass), most of it in setup and
+hold repair::
+
+    Total          6486259       1501572           23.15%             3 /  1 / 40
+    route_global slow setup wns -19.3 ps tns -37.9 ps hold wns -60.2 ps
+    route_global fast setup wns 193.5 ps tns 0.0 ps hold wns -70.5 ps
+    [INFO RSZ-0046] Found 1057 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    Total          6486259       1508989           23.26%             3 /  1 / 40
+    route_global_repaired slow setup wns 1.1 ps tns 0.0 ps hold wns 20.2 ps
+    route_global_repaired fast setup wns 193.5 ps tns 0.0 ps hold wns 4.0 ps
+
+Timing is met at both corners on the router's estimate (71,805 cells,
+65.7%, SLVT 2.0%), with no antenna violation. The overflow rose from 20 to
+40, and 37 of its 39 markers still lie at x = 315 to 318 um, in the gcells
+over the slices' east edge (``u_feedthrough.middle_data[319]``, ``[373]``,
+``[382]``, repeater nets ``net13681``, ``net13622`` and a leaf clock net),
+with horizontal capacity 0 there. Ending the band short of the edge did not
+keep the links off it: the global router still gives them the M7 tracks
+next to the east margin, so the cause lies in the tracks or obstructions at
+that edge and not in where the band's pins and stations stand. Not read yet.
+
+Detailed routing
+----------------
+
+Started on this database with 12 threads and at most 10 passes; its result
+is not part of this record.
+
+Open
+----
+
+- Detailed routing, repair after routing, final stage and a whole sign-off
+  run of this pass, or of the next one.
+- Leave clock cells out of the pin-edge padding, so that legalization does
+  not move the tree after it is built.
+- The global-route overflow at the slices' east edge: read the M7 tracks
+  and obstructions of the gcells at x = 315 to 318.4 um.

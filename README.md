@@ -47,8 +47,14 @@ router's estimate (setup +20.2 ps at SS, hold +5.0 ps at FF), with an
 overflow of 20. Its detailed routing, however, left 2,912 violations,
 2,728 of them in a 6 um strip of the column beside the order table's
 register files, and its repair after routing was stopped at 2,725, so it
-has no final database or sign-off run yet; the fourth pass stays the
-reference with a whole sign-off run. The figures below name the run and the commit that gave
+has no final database or sign-off run. Repair and the tree had packed that
+strip to 94% of its area. The sixth pass (`runs/top_sixth_pass.rst`,
+`7c95339`) pads the cells in front of the register files' pin edges at
+every legalization, which holds the strip at 78%, and meets setup and hold
+at both corners after its global-route stage (setup +1.1 ps at SS, hold
++4.0 ps at FF), with an overflow of 40 still at the slices' east edge; its
+detailed routing is not recorded yet. The fourth pass stays the reference
+with a whole sign-off run. The figures below name the run and the commit that gave
 them.
 
 | target | specification | measured | run, commit |
@@ -81,8 +87,9 @@ flow to GDS with a whole sign-off run, the scan shift of every chain and the
 four-state check on final netlists, and the flat timing and rebuild
 scripts.
 
-Open: the fifth pass's routing congestion beside the order table's
-register files, and its repair, final stage and sign-off; the slice's setup on six endpoints (the detoured wire of a new hold
+Open: the sixth pass's detailed routing, repair after routing, final stage
+and sign-off, the clock cells that its pin-edge padding moves after the
+tree is built, and the global-route overflow at the slices' east edge; the slice's setup on six endpoints (the detoured wire of a new hold
 buffer), hold on three, slew at four to six pins, port skew and its IR
 share; at the top, the clock of the five registers beside the east pins
 (setup at the east outputs, hold, port skew), setup on four clock-gate
