@@ -200,6 +200,11 @@ proc write_region_summary {report_file} {
 # in the session only, so each stage calls this before detailed_placement,
 # and unpad_pin_edges after it: the padding spreads the cells, and is no rule
 # that the placement check should hold them to.
+#
+# Cells of a built clock tree (any cell that drives a clock net, clock gates
+# among them) are left unpadded: padded, the sixth pass's legalizations
+# moved them after the tree was built, and hold after the tree stage fell
+# to -55.3 ps at FF against -24.5 ps (runs/top_sixth_pass.rst).
 set ::pin_edge_depth 10.0
 set ::pin_edge_padding 2
 proc pad_pin_edges {} {
@@ -220,7 +225,7 @@ proc pad_pin_edges {} {
   set ::pin_edge_padded {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst getPlacementStatus] in {FIRM FIXED COVER}} continue
-    if {[[$inst getMaster] getType] ne "CORE"} continue
+    if {[[$inst getMaster] getType] ne "CORE" || [drives_clock $inst]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -235,6 +240,17 @@ proc pad_pin_edges {} {
     }
   }
   puts "regions: $padded cells in front of the register files' pins padded by $::pin_edge_padding sites a side"
+}
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return [string match ICG* [[$inst getMaster] getName]]
 }
 
 proc unpad_pin_edges {} {
