@@ -65,7 +65,7 @@ The padded legalizations moved the tree's own buffers in the strip (21
 gated-clock BUFx12f cells stood there in the fifth pass) after the tree was
 built, and the legalization after hold repair moved the new hold buffers;
 the worst hold paths after it start at ``u_append.u_held.entry`` registers.
-Clock cells should be left unpadded; that is not done yet. The stations
+Clock cells are left unpadded from ``8875fc7`` on, after this pass. The stations
 also lie further from the mean than in the fifth pass (434.2 and 461.3 ps
 against 461.7 ps there).
 
@@ -90,9 +90,25 @@ Timing is met at both corners on the router's estimate (71,805 cells,
 over the slices' east edge (``u_feedthrough.middle_data[319]``, ``[373]``,
 ``[382]``, repeater nets ``net13681``, ``net13622`` and a leaf clock net),
 with horizontal capacity 0 there. Ending the band short of the edge did not
-keep the links off it: the global router still gives them the M7 tracks
-next to the east margin, so the cause lies in the tracks or obstructions at
-that edge and not in where the band's pins and stations stand. Not read yet.
+keep the links off it. The guides of the overflowing nets (own script on
+``6_2_route_global.odb``, not committed) show where they go:
+
+- ``net13681``, the link from repeater ``ft_link_repeater13682`` in the
+  middle channel (282.4, 115.2 um) to ``ft_out_data[399]_reg`` in the north
+  strip (274.9, 221.0 um), runs east on M2 along the north strip to the
+  die's east edge and down the east margin on M2 and M3, instead of 106 um
+  straight north on M7; ``net13622`` (``ft_out_data[340]``) does the same.
+- ``clknet_leaf_24_core_clk``, from a leaf buffer in the south strip
+  (271.2, 5.5 um) to a repeater in the south channel (296.7, 62.8 um), runs
+  east on M4 to the die's edge and north in the margin on M5.
+
+Across the band, the M7 guides that cross the middle of each slice number
+one to three a gcell, but eight a gcell at x = 313 to 319 um. So the global
+router sends some links and clock nets that cross a slice through the east
+margin, whose M2 to M6 are free of the slices' obstructions, and their M7
+steps beside it then overflow the edge gcells, whose horizontal capacity is
+zero. Why it prefers the margin to the free M7 tracks over the band is not
+read yet.
 
 Detailed routing
 ----------------
@@ -105,7 +121,9 @@ Open
 
 - Detailed routing, repair after routing, final stage and a whole sign-off
   run of this pass, or of the next one.
-- Leave clock cells out of the pin-edge padding, so that legalization does
-  not move the tree after it is built.
-- The global-route overflow at the slices' east edge: read the M7 tracks
-  and obstructions of the gcells at x = 315 to 318.4 um.
+- Clock cells are left out of the pin-edge padding from ``8875fc7`` on, so
+  that legalization no longer moves the tree after it is built; no pass has
+  run with that yet.
+- The global-route overflow at the slices' east edge: why the global
+  router takes links and clock nets that cross a slice through the east
+  margin rather than the M7 tracks over the band.
