@@ -107,8 +107,30 @@ one to three a gcell, but eight a gcell at x = 313 to 319 um. So the global
 router sends some links and clock nets that cross a slice through the east
 margin, whose M2 to M6 are free of the slices' obstructions, and their M7
 steps beside it then overflow the edge gcells, whose horizontal capacity is
-zero. Why it prefers the margin to the free M7 tracks over the band is not
-read yet.
+zero.
+
+The same guides, read for every link net (the 1,086 nets into and out of
+the 543 ``ft_link_repeater`` cells), at four heights through the middle of
+each slice row:
+
+============  ===============  ================  ===========  ===========
+height (um)   M7 over band     M7, x 312-318.4   east margin  column
+============  ===============  ================  ===========  ===========
+30            244              21                133          142
+85            248              20                131          142
+140           250              19                131          141
+195           250              19                132          139
+============  ===============  ================  ===========  ===========
+
+(the other half of the nets, about 545, do not cross that height). About
+half of the link crossings thus go round the slices through the east margin
+or the column on M2 to M6, although M7 shows 14.4% usage and no overflow in
+the same global route (1,015,805 tracks after derating, 16.4% less than its
+1,214,535). This is the fourth pass's finding again, with a band twice as
+wide, so the band's width is not what keeps the links off M7. Why the
+router prefers those detours to M7 over the slices is not read yet; that
+these detours lengthen the links is the likely source of the fourth pass's
+slew misses on them.
 
 Detailed routing
 ----------------
@@ -124,6 +146,7 @@ Open
 - Clock cells are left out of the pin-edge padding from ``8875fc7`` on, so
   that legalization no longer moves the tree after it is built; no pass has
   run with that yet.
-- The global-route overflow at the slices' east edge: why the global
-  router takes links and clock nets that cross a slice through the east
-  margin rather than the M7 tracks over the band.
+- Why the global router takes half of the link crossings, and some clock
+  nets, round the slices through the east margin and the column rather than
+  over them on M7, where usage is 14%; the overflow at the slices' east
+  edge follows from it.
