@@ -89,7 +89,10 @@ scripts.
 
 Open: the sixth pass's detailed routing, repair after routing, final stage
 and sign-off, the clock cells that its pin-edge padding moves after the
-tree is built, and the global-route overflow at the slices' east edge; the slice's setup on six endpoints (the detoured wire of a new hold
+tree is built (left out from `8875fc7`), and the global router's
+detours: about half of the feedthrough links cross each slice row through
+the east margin or the column on M2 to M6 rather than on M7, where usage
+is 14%, which makes the overflow at the slices' east edge; the slice's setup on six endpoints (the detoured wire of a new hold
 buffer), hold on three, slew at four to six pins, port skew and its IR
 share; at the top, the clock of the five registers beside the east pins
 (setup at the east outputs, hold, port skew), setup on four clock-gate
