@@ -127,8 +127,15 @@ half of the link crossings thus go round the slices through the east margin
 or the column on M2 to M6, although M7 shows 14.4% usage and no overflow in
 the same global route (1,015,805 tracks after derating, 16.4% less than its
 1,214,535). This is the fourth pass's finding again, with a band twice as
-wide, so the band's width is not what keeps the links off M7. Why the
-router prefers those detours to M7 over the slices is not read yet; that
+wide, so the band's width is not what keeps the links off M7. The links through the column are those at the band's
+west end: ``net13284`` (``ft_out_data[1]_reg`` at 164.7, 221.3 um to its
+repeater at 195.1, 61.4 um) runs west on M6 along the north strip to
+x = 129 um and south on M7 there, over the column's edge, and
+``middle_data[2]`` and ``net13287`` (bit 6) do the same. Over the slices, the
+M7 guides at x = 131 to 180 um number about 3 in ten gcells, against 8 to
+14 further east, while the grid's M7 straps are the same there (1.1 to
+1.6 um of strap in each 10 um). Why the router leaves M7 over the slices'
+west part empty and prefers those detours is not read yet; that
 these detours lengthen the links is the likely source of the fourth pass's
 slew misses on them.
 
