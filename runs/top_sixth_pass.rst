@@ -142,14 +142,26 @@ slew misses on them.
 Detailed routing
 ----------------
 
-Started on this database with 12 threads and at most 10 passes; its result
-is not part of this record.
+Started on this database at 16:10 with 12 threads and at most 10 passes
+(``make ... DROUTE_END_ITER=10``). Its violations after each pass, against
+the fifth pass's::
+
+    pass            1       2       3       4       5       6       7
+    fifth pass  58229   24795   22876    6464    4539    3448    3196
+    sixth pass  66007   32733   30448   13212   10153    8911    8213
+
+So the padding did not bring the router's count down: after seven passes it
+stands at 2.6 times the fifth pass's. Where the violations lie is written
+only at the end of the run, which had not come when this record was
+written; the session's end stops the run, so this pass has no routed
+database yet. The counts are from ``logs/6_3_route_detail.log``.
 
 Open
 ----
 
-- Detailed routing, repair after routing, final stage and a whole sign-off
-  run of this pass, or of the next one.
+- Detailed routing: where the sixth pass's violations lie (more than the
+  fifth pass's after seven passes), then repair after routing, final stage
+  and a whole sign-off run.
 - Clock cells are left out of the pin-edge padding from ``8875fc7`` on, so
   that legalization no longer moves the tree after it is built; no pass has
   run with that yet.

@@ -53,7 +53,9 @@ strip to 94% of its area. The sixth pass (`runs/top_sixth_pass.rst`,
 every legalization, which holds the strip at 78%, and meets setup and hold
 at both corners after its global-route stage (setup +1.1 ps at SS, hold
 +4.0 ps at FF), with an overflow of 40 still at the slices' east edge; its
-detailed routing is not recorded yet. The fourth pass stays the reference
+detailed routing stood at 8,213 violations after seven of ten passes (the
+fifth pass 3,196), where they lie is not read, and it has no routed
+database. The fourth pass stays the reference
 with a whole sign-off run. The figures below name the run and the commit that gave
 them.
 
