@@ -191,10 +191,10 @@ The packer sends a flit whenever it holds a result and a credit, without
 waiting to fill it. Slot k (0 to 3) carries the result of slice k. The top's
 own results (appends, ``RETRY`` and ``ERROR``) take slot 4 first and then the
 slots of slices that have no result in that flit, lowest slot first, oldest
-result first. Every source with a result is served in every flit sent, so no
-source waits for another. The flit bus is all zero
-while ``d2d_tx_valid`` is low. Egress credits that arrive while
-``d2d_link_up`` is low are dropped.
+result first, and at most four of them in one flit. Every source with a
+result is served in every flit sent, so no source waits for another. The
+flit bus is all zero while ``d2d_tx_valid`` is low. Egress credits that
+arrive while ``d2d_link_up`` is low are dropped.
 
 .. list-table:: Result
    :header-rows: 1
@@ -247,7 +247,8 @@ numbers after E (bit i stands for E + 1 + i). With d = (seq - E) mod 4096:
 An early flit is also answered with ``RETRY`` on every valid slot, and leaves
 no trace, if no hold slot is free (16 in all), if a slice it addresses has
 fewer free held entries than the flit has slots for it (32 a slice), or if its
-appends do not fit the held-append buffer (8 entries). A flit answered with
+appends do not fit the held-append buffer (8 entries). Malformed slots count
+in neither check. A flit answered with
 ``RETRY`` must be sent again with the same group and sequence number.
 
 Held operations are applied when the flit that frees them arrives, in sequence
@@ -271,6 +272,8 @@ flit beyond the window or stale is dropped.
 The ordered flit's own operations are applied before the flits that it
 releases. A hold slot is free again once its release token is queued, and a
 held entry once the slice has replayed its operation (``req_hold_credit``).
+The delay is not fixed, so an early flit that needs what a release is still
+freeing may be held or answered with ``RETRY``.
 A sender must keep fewer than 2048 sequence numbers of one group
 unacknowledged, so that a late copy of a flit is still recognised as stale or
 as a duplicate. Of two copies of one flit, the first accepted is applied and
@@ -419,7 +422,9 @@ response with no wait state. Reserved register bits read as zero.
      - limit of append counter i
 
 ``ERROR_INFO`` names the lowest valid slot of a stale or duplicate flit. Its
-fields other than the valid bit carry meaning only while the valid bit is set.
+group and sequence fields are the flit header's, as received, also for an
+unordered flit. Its fields other than the valid bit carry meaning only while
+the valid bit is set.
 ``RETRY_COUNT`` counts flits with at least one valid slot. ``HIT_COUNT`` counts
 every operation that a slice executes on a cached line, replayed ones
 included, and ``MISS_COUNT`` every miss that takes a miss entry; an operation
@@ -453,6 +458,8 @@ and the four counts.
 
 A fabric reset alone resets the AHB slave and the fabric half of each crossing.
 A core-domain access that was half done is dropped, and core state is kept.
+The core-ready bit stays set, so core registers are served from the first
+cycle after the fabric reset ends.
 A core reset alone ends an AHB access in flight with an ``ERROR`` response and
 clears the core-ready bit until the walks end.
 
