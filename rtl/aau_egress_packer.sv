@@ -40,9 +40,11 @@ module aau_egress_packer
   logic [ResultSlots-1:0] slot_valid_reg;
   logic [ResultWidth-1:0] slot_data_reg [ResultSlots];
 
-  // Send whenever a result and a credit are held
+  // Send whenever a result and a credit are held. The pin reset stops the
+  // send on the edge that asserts the reset, a cycle before the link falls,
+  // so that no result is popped and no credit spent for a flit not sent.
   assign credit_available = credit_count != 4'd0 || credit_pulse;
-  assign send = link_up && credit_available && (slice_valid != 4'd0 || top_count != 3'd0);
+  assign send = link_up && pin_reset_n && credit_available && (slice_valid != 4'd0 || top_count != 3'd0);
 
   // Give slice k result slot k. The top's oldest result takes slot 4 and the
   // next ones take the slots of slices without a result, lowest slot first.
@@ -93,13 +95,12 @@ module aau_egress_packer
     end
   end
 
-  // Register the flit at the west pins. The valid also clears on the edge
-  // that asserts the reset.
+  // Register the flit at the west pins
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tx_valid <= 1'b0;
     end else begin
-      tx_valid <= send && pin_reset_n;
+      tx_valid <= send;
     end
   end
 

@@ -185,9 +185,9 @@ module aau_ingress
   end
 
   // Return the full credit count when the link comes up, then one credit for
-  // every freed entry, at most one a cycle. The pin register also clears on
-  // the edge that asserts the reset.
-  assign credit_due = credit_debt != 4'd0;
+  // every freed entry, at most one a cycle. No credit is due from the edge
+  // that asserts the reset, so that the pin register clears on that edge.
+  assign credit_due = credit_debt != 4'd0 && pin_reset_n;
   assign debt_kept = credit_debt + (link_up && !link_up_last ? 4'(IngressEntries) : 4'd0) - {3'b000, credit_due};
   assign debt_popped = debt_kept + 4'd1;
 
@@ -199,7 +199,7 @@ module aau_ingress
     end else begin
       link_up_last <= link_up;
       credit_debt <= pop ? debt_popped : debt_kept;
-      rx_credit <= credit_due && pin_reset_n;
+      rx_credit <= credit_due;
     end
   end
 
