@@ -78,6 +78,11 @@ module aau_append
   logic [5:0]                access_pending_index;
   logic [31:0]               access_pending_wdata;
   logic                      issue_access;
+  logic                      access_fire;
+  logic                      access_writes;
+  logic                      access_refresh;
+  logic [63:0]               access_entry;
+  logic [63:0]               access_next;
   logic                      issue_item;
   logic                      issue_held;
   logic                      issue;
@@ -86,9 +91,6 @@ module aau_append
 
   // Read stage
   logic                      read_valid;
-  logic                      read_access;
-  logic                      read_write;
-  logic                      read_limit;
   logic [5:0]                read_counter;
   append_lane_t [3:0]        read_lanes;
   logic [63:0]               read_entry;
@@ -110,9 +112,6 @@ module aau_append
 
   // Update stage
   logic                      update_valid;
-  logic                      update_access;
-  logic                      update_write;
-  logic                      update_limit;
   logic [5:0]                update_counter;
   append_lane_t [3:0]        update_lanes;
   logic [31:0]               update_value;
@@ -121,13 +120,13 @@ module aau_append
   logic [35:0]               room_all;
   logic [33:0]               room_one;
   logic [31:0]               limit_next;
-  logic [31:0]               entry_limit;
   logic [33:0]               update_sum;
   logic [3:0][31:0]          update_prefix;
   logic [3:0]                update_remaining;
   logic [3:0]                update_results;
   logic                      update_fast;
   logic                      update_sure;
+  logic                      update_stale;
   logic [31:0]               value_in;
   logic [31:0]               limit_in;
   logic [3:0]                read_first_lane;
@@ -277,23 +276,23 @@ module aau_append
     item_last = (append_left & ~group) == 4'd0;
   end
 
-  // Issue one group, register access or released append a cycle. Register
-  // access goes first and released appends wait until the queue is empty.
+  // Issue one group or released append a cycle. Released appends wait until
+  // the queue is empty. A register access reads the macro ahead of both and
+  // goes past the stages, so that it never waits behind appends that wait
+  // for room in the result queue.
   assign issue_access = access_pending && !walk_active;
   assign issue_item = !issue_access && item_count != 2'd0;
   assign issue_held = !issue_access && item_count == 2'd0 && held_valid;
-  assign issue = read_ready && (issue_access || issue_item || issue_held);
+  assign issue = read_ready && (issue_item || issue_held);
   assign held_take = issue && issue_held;
 
   // Clear the increments outside the group here, so that the read stage sums
-  // registers. A register access takes its data from the held request.
+  // registers
   always_comb begin
     issue_lanes = '0;
     issue_lane = '0;
     issue_counter = first_counter;
-    if (issue_access) begin
-      issue_counter = access_pending_index;
-    end else if (issue_item) begin
+    if (issue_item) begin
       for (int lane = 0; lane < Slots; lane++) begin
         issue_lane = item_head[lane];
         issue_lane.valid = group[lane] || results_left[lane];
@@ -334,7 +333,7 @@ module aau_append
       access_pending <= 1'b0;
     end else if (access_valid) begin
       access_pending <= 1'b1;
-    end else if (issue && issue_access) begin
+    end else if (issue_access) begin
       access_pending <= 1'b0;
     end
   end
@@ -354,8 +353,8 @@ module aau_append
   end
 
   // Read the counter on the issue edge
-  assign ram_read_enable = issue && (issue_access || issue_item && |group || issue_held);
-  assign ram_read_address = issue_counter;
+  assign ram_read_enable = issue_access || issue && (issue_item && |group || issue_held);
+  assign ram_read_address = issue_access ? access_pending_index : issue_counter;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -374,9 +373,6 @@ module aau_append
   );
 
   always_ff @(posedge read_clk) begin
-    read_access <= issue_access;
-    read_write <= access_pending_write;
-    read_limit <= access_pending_limit;
     read_counter <= issue_counter;
     read_lanes <= issue_lanes;
   end
@@ -431,8 +427,8 @@ module aau_append
   // Predict whether the group fits whole, so that the update stage can take
   // the next group on the same edge. Behind an update of the same counter the
   // bound is that update's value plus its whole group.
-  assign read_behind = update_valid && update_counter == read_counter && (update_remaining != 4'd0 || update_access && update_write);
-  assign fit_behind = !update_access && fits_limit_three({4'd0, update_base}, {2'd0, update_sum}, read_pair[35:0],
+  assign read_behind = update_valid && update_counter == read_counter && update_remaining != 4'd0;
+  assign fit_behind = fits_limit_three({4'd0, update_base}, {2'd0, update_sum}, read_pair[35:0],
                                                          read_pair[75:40], limit_in);
   assign fit_fresh = fits_limit_two({4'd0, read_entry[31:0]}, read_pair[35:0], read_pair[75:40], read_entry[63:32]);
   assign read_sure = read_several && (read_behind ? fit_behind : fit_fresh);
@@ -460,9 +456,6 @@ module aau_append
   );
 
   always_ff @(posedge update_clk) begin
-    update_access <= read_access;
-    update_write <= read_write;
-    update_limit <= read_limit;
     update_counter <= read_counter;
     update_lanes <= read_lanes;
     update_sum <= read_sum;
@@ -475,12 +468,26 @@ module aau_append
       update_remaining <= read_mask;
       update_fast <= 1'b1;
       for (int lane = 0; lane < Slots; lane++) begin
-        update_results[lane] <= !read_access && read_lanes[lane].valid && !read_lanes[lane].append;
+        update_results[lane] <= read_lanes[lane].valid && !read_lanes[lane].append;
       end
     end else if (update_fire) begin
       update_remaining <= remaining_next;
       update_fast <= 1'b0;
       update_results <= '0;
+    end else if (access_refresh && access_pending_limit) begin
+      update_fast <= 1'b0;
+    end
+  end
+
+  // Drop the whole-group prediction of a group whose counter a register
+  // write has changed under it
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      update_stale <= 1'b0;
+    end else if (read_move) begin
+      update_stale <= 1'b0;
+    end else if (access_refresh) begin
+      update_stale <= 1'b1;
     end
   end
 
@@ -489,11 +496,11 @@ module aau_append
   // several cycles takes each of its own writes, so that the stage always
   // starts from registers. A group moves only when the update stage finishes
   // in the same cycle, so the write behind it is known from registers, and the
-  // limit for the room checks does not wait for the result queue's room.
-  assign value_load = read_move || update_writes;
+  // limit for the room checks does not wait for the result queue's room. A
+  // register write to the counter of this stage loads its entry here too.
+  assign value_load = read_move || update_writes || access_refresh;
   assign value_fresh = read_move && !read_behind;
-  assign entry_limit = update_access && update_limit ? access_pending_wdata : limit_in;
-  assign limit_next = read_behind ? entry_limit : read_entry[63:32];
+  assign limit_next = read_behind ? limit_in : read_entry[63:32];
 
   aau_clock_gate u_value_gate (
     .clk         (clk),
@@ -537,16 +544,23 @@ module aau_append
 
   aau_clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (read_move || update_fire),
+    .enable      (read_move || update_fire || access_refresh),
     .test_enable (scan_en),
     .gated_clk   (first_clk)
   );
 
   always_ff @(posedge first_clk) begin
-    first_increment <= read_move ? read_first_increment : later_increment;
-    room_one <= read_move ? 34'({2'd0, limit_next} - {2'd0, read_first_increment})
-                          : 34'({2'd0, limit_in} - {2'd0, later_increment});
-    update_prefix <= read_move ? read_prefix : '0;
+    if (read_move) begin
+      first_increment <= read_first_increment;
+      room_one <= 34'({2'd0, limit_next} - {2'd0, read_first_increment});
+      update_prefix <= read_prefix;
+    end else if (access_refresh) begin
+      room_one <= 34'({2'd0, access_next[63:32]} - {2'd0, first_increment});
+    end else begin
+      first_increment <= later_increment;
+      room_one <= 34'({2'd0, limit_in} - {2'd0, later_increment});
+      update_prefix <= '0;
+    end
   end
 
   assign fast_fit = $signed(room_all) >= $signed({4'd0, value_in});
@@ -558,12 +572,7 @@ module aau_append
   assign value_one = value_in + first_increment;
   assign value_next = use_fast ? value_all : slow_fit ? value_one : value_in;
 
-  always_comb begin
-    entry_next = {limit_in, value_next};
-    if (update_access) begin
-      entry_next = update_limit ? {access_pending_wdata, value_in} : {limit_in, access_pending_wdata};
-    end
-  end
+  assign entry_next = access_writes ? access_next : {limit_in, value_next};
 
   always_comb begin
     out_count = '0;
@@ -577,14 +586,40 @@ module aau_append
   end
 
   // Finish and hand over. A group that can take more cycles holds the stage
-  // before it, so that nothing there waits on the fit compare.
-  assign update_finish = update_access || remaining_next == 4'd0;
+  // before it, so that nothing there waits on the fit compare. Both stages
+  // hold while a register access takes the write path.
+  assign update_finish = remaining_next == 4'd0;
   assign update_single = (update_remaining & (update_remaining - 4'd1)) == 4'd0;
-  assign update_one_cycle = update_access || update_single || (update_fast && update_sure);
+  assign update_one_cycle = update_single || (update_fast && update_sure && !update_stale);
   assign result_ok = !result_valid || result_send;
-  assign update_fire = update_valid && (update_access || result_ok);
-  assign update_accept = !update_valid || (update_one_cycle && (update_access || result_ok));
-  assign update_writes = update_fire && (update_access ? update_write : update_remaining != 4'd0);
+  assign update_fire = update_valid && result_ok && !access_fire;
+  assign update_accept = !access_fire && (!update_valid || (update_one_cycle && result_ok));
+  assign update_writes = update_fire && update_remaining != 4'd0;
+
+  // Serve a register access a cycle after its read, from the same bypass of
+  // the last two writes as the read stage
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      access_fire <= 1'b0;
+    end else begin
+      access_fire <= issue_access;
+    end
+  end
+
+  always_comb begin
+    if (last_valid && last_counter == access_pending_index) begin
+      access_entry = last_entry;
+    end else if (prior_valid && prior_counter == access_pending_index) begin
+      access_entry = prior_entry;
+    end else begin
+      access_entry = ram_read_data;
+    end
+  end
+
+  assign access_next = access_pending_limit ? {access_pending_wdata, access_entry[31:0]}
+                                            : {access_entry[63:32], access_pending_wdata};
+  assign access_writes = access_fire && access_pending_write;
+  assign access_refresh = access_writes && update_valid && update_counter == access_pending_index;
 
   // Write the counter a cycle after its update, from the last-write register,
   // so that the fit decision does not reach the macro's input setup. Reset the
@@ -599,8 +634,8 @@ module aau_append
       last_pending <= 1'b0;
       prior_valid <= 1'b0;
     end else begin
-      last_pending <= update_writes;
-      if (update_writes) begin
+      last_pending <= update_writes || access_writes;
+      if (update_writes || access_writes) begin
         last_valid <= 1'b1;
       end
       if (last_pending) begin
@@ -611,13 +646,13 @@ module aau_append
 
   aau_clock_gate u_last_gate (
     .clk         (clk),
-    .enable      (update_writes),
+    .enable      (update_writes || access_writes),
     .test_enable (scan_en),
     .gated_clk   (last_clk)
   );
 
   always_ff @(posedge last_clk) begin
-    last_counter <= update_counter;
+    last_counter <= access_writes ? access_pending_index : update_counter;
     last_entry <= entry_next;
   end
 
@@ -639,19 +674,19 @@ module aau_append
     if (!reset_n) begin
       access_done <= 1'b0;
     end else begin
-      access_done <= update_fire && update_access;
+      access_done <= access_fire;
     end
   end
 
   aau_clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (update_fire && update_access),
+    .enable      (access_fire),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    access_rdata <= update_limit ? limit_in : update_base;
+    access_rdata <= access_pending_limit ? access_entry[63:32] : access_entry[31:0];
   end
 
   // Hold results until the result queue has room for all of them
@@ -660,14 +695,14 @@ module aau_append
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       result_valid <= 1'b0;
-    end else if (update_fire && !update_access && out_valid != 4'd0) begin
+    end else if (update_fire && out_valid != 4'd0) begin
       result_valid <= 1'b1;
     end else if (result_send) begin
       result_valid <= 1'b0;
     end
   end
 
-  assign result_load = update_fire && !update_access;
+  assign result_load = update_fire;
 
   aau_clock_gate u_result_gate (
     .clk         (clk),
@@ -711,18 +746,19 @@ module aau_append
     end
   end
 
-  // Check the queue, the prediction and the hand-over. The update stage reads
-  // the held access data, so a new access must wait for the last one's answer.
+  // Check the queue, the prediction and the hand-over. A register access is
+  // served from the held request, so a new access must wait for the last
+  // one's answer.
   always @(posedge clk) begin
     if (reset_n && check_arm == CheckPattern) begin
       item_check: assert (!item_push || unit_ready);
       pick_check: assert (item_pick == item_read_pointer);
-      sure_check: assert (!(update_valid && update_fast && update_sure && !update_access) || fast_fit);
+      sure_check: assert (!(update_valid && update_fast && update_sure && !update_stale) || fast_fit);
       accept_check: assert (!(update_valid && update_accept) || (update_fire && update_finish));
-      result_check: assert (!(update_fire && !update_access && out_valid != 4'd0) || result_ok);
-      walk_check: assert (!walk_active || !update_writes && !last_pending);
+      result_check: assert (!(update_fire && out_valid != 4'd0) || result_ok);
+      walk_check: assert (!walk_active || !update_writes && !access_writes && !last_pending);
       behind_check: assert (!read_move || read_behind == (update_writes && update_counter == read_counter));
-      access_check: assert (!access_valid || !(access_pending || read_valid && read_access || update_valid && update_access));
+      access_check: assert (!access_valid || !(access_pending || access_fire));
     end
   end
 
