@@ -5,8 +5,21 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
+# Find the scan registers. A netlist from before the scan swap has none.
+set scan_registers {}
+foreach register [all_registers -cells] {
+  if {[string match SDF* [get_property $register ref_name]]} {
+    lappend scan_registers $register
+  }
+}
+
 # Hold scan shift on
-set_case_analysis 1 [get_ports scan_en]
+if {[llength $scan_registers]} {
+  # Hold SE at 1 on the scan registers alone and leave scan_en free. OpenSTA
+  # passes no rising clock edge through ICGx1_ASAP7_75t_R while its SE is
+  # held at 1, which would leave every gated register unclocked.
+  set_case_analysis 1 [get_pins -of_objects $scan_registers -filter "lib_pin_name == SE"]
+}
 
 # Drive and load every port
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -31,6 +44,11 @@ set_input_delay {*}$outside -max 3000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Scan enable, which still reaches the clock gates, at the budget of the
+# functional ports
+set_input_delay {*}$outside -max 300 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Functional ports keep their budgets, so that capture paths stay timed
 set functional_inputs [get_ports -filter "direction == input" {req_* rsp_credit cfg_* core_rst_n l2_*}]

@@ -12,8 +12,21 @@ create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
 set_clock_uncertainty -setup 30 [get_clocks fab_clk]
 set_clock_uncertainty -hold 10 [get_clocks fab_clk]
 
+# Find the scan registers. A netlist from before the scan swap has none.
+set scan_registers {}
+foreach register [all_registers -cells] {
+  if {[string match SDF* [get_property $register ref_name]]} {
+    lappend scan_registers $register
+  }
+}
+
 # Hold scan shift on
-set_case_analysis 1 [get_ports scan_en]
+if {[llength $scan_registers]} {
+  # Hold SE at 1 on the scan registers alone and leave scan_en free. OpenSTA
+  # passes no rising clock edge through ICGx1_ASAP7_75t_R while its SE is
+  # held at 1, which would leave every gated register unclocked.
+  set_case_analysis 1 [get_pins -of_objects $scan_registers -filter "lib_pin_name == SE"]
+}
 
 # Drive and load every port
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -75,6 +88,11 @@ set_input_delay {*}$fab_outside -max [expr {0.3 * $fab_period}] [get_ports {scan
 set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[49]}]
 set_output_delay {*}$fab_outside -max [expr {0.3 * $fab_period}] [get_ports {scan_out[49]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[49]}]
+
+# Scan enable, north edge, at the budget of the functional ports. It still
+# reaches the clock gates, all of which are on core_clk.
+set_input_delay {*}$core_outside -max 300 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # Bound the raw resets to one core period without a hold check. Both are
 # asserted asynchronously and only reach the first stage of their reset

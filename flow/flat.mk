@@ -35,8 +35,8 @@ $(FLAT)/summary.txt: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt)
 	  { echo "corner top_mean slices_mean skew_min skew_mean skew_max"; \
 	    grep -h "^clocks " $(FLAT)/clocks_SS.txt $(FLAT)/clocks_FF.txt | cut -d" " -f2-; } | column -t; } >> $@
 
-# Print the table, then fail on any negative slack
+# Print the table, then fail on any negative slack or unconstrained endpoint
 flat-timing: $(FLAT)/summary.txt
 	@cat $<
-	@if grep -q " FAIL$$" $<; then echo "flat: negative slack, see $(FLAT)"; exit 1; fi
-	@echo "flat: setup and hold met in both modes at both corners"
+	@if grep -q " FAIL$$" $<; then echo "flat: negative slack or unconstrained endpoints, see $(FLAT)"; exit 1; fi
+	@echo "flat: setup and hold met, with every endpoint constrained, in both modes at both corners"

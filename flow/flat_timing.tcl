@@ -140,25 +140,6 @@ puts "flat: parasitics on every loaded net, [expr {[clock seconds] - $start_time
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-
-# Hold scan enable at the scan registers alone in shift mode. OpenSTA passes
-# no clock edge through a clock gate whose SE is held at 1, which would leave
-# every gated register untimed.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set enable_pins {}
-  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
-    lappend enable_pins [get_pins [get_full_name $cell]/SE]
-  }
-  set_case_analysis 1 $enable_pins
-  puts "flat: scan enable held at [llength $enable_pins] scan registers"
-
-  # Give scan enable, which still reaches the clock gates, the budget of
-  # the other ports in shift mode
-  set enable_outside [at_mean_arrival core_clk]
-  set_input_delay {*}$enable_outside -max 300 [get_ports scan_en]
-  set_input_delay {*}$enable_outside -min 0 [get_ports scan_en]
-}
 puts "flat: constraints read, [expr {[clock seconds] - $start_time}] s"
 
 # Summarize setup and hold. A path search frees the paths of the one before,
@@ -218,15 +199,23 @@ sta::redirect_string_begin
 check_setup -unconstrained_endpoints -verbose
 set unconstrained_text [sta::redirect_string_end]
 set unconstrained 0
-regexp {There (?:is|are) (\d+) unconstrained endpoint} $unconstrained_text -> unconstrained
+if {[string trim $unconstrained_text] ne "" &&
+    ![regexp {There (?:is|are) (\d+) unconstrained endpoint} $unconstrained_text -> unconstrained]} {
+  fail "check_setup report not read: [lindex [split [string trim $unconstrained_text] "\n"] 0]"
+}
 puts "flat: $unconstrained unconstrained endpoints"
 
-# Judge every slack at this corner
+# Judge every slack and every endpoint at this corner
 set verdict PASS
 foreach kind {setup hold} {
   if {[dict get $results $kind wns] < 0} {
     set verdict FAIL
+    puts "flat: FAIL on $kind slack of [format %.1f [dict get $results $kind wns]] ps"
   }
+}
+if {$unconstrained} {
+  set verdict FAIL
+  puts "flat: FAIL on $unconstrained unconstrained endpoints"
 }
 
 # Write the report

@@ -474,4 +474,4 @@ results are in the records.
      - 72,618
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
-:doc:`scan_shift`.
+:doc:`scan_shift`, and the shift-mode constraints in :doc:`shift_constraints`.
