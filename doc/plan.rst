@@ -82,8 +82,13 @@ held in one 64x64 macro. It reads, adds, checks the limit and writes one
 counter a cycle, and increments of one flit to the same counter are combined
 by a prefix sum. The increments of an early flit wait in an 8-entry
 held-append buffer. Append results, and the ``RETRY`` and ``ERROR`` answers
-of the top, enter an 8-entry result queue whose room is part of the dispatch
-check.
+of the top, pass through the append unit into an 8-entry result queue. The
+dispatch checks room in the append unit's own queue of two flits, and the
+unit holds each group's results until the result queue has room for all of
+them, so a stalled egress stops the unit and then the dispatch of flits that
+need it. A counter access from AHB reads the counter macro in a cycle of its
+own and is answered a cycle later through the unit's write path, past any
+group that waits for the result queue.
 
 The return crossbar takes up to one result a cycle from each slice and up to
 four from the result queue. The egress packer sends a flit in each cycle in
@@ -498,7 +503,7 @@ Clock           Mode    Frequency                       Enters at
 ``core_clk``    func    1.0 GHz                         west edge, mid-height
 ``fab_clk``     func    500 MHz, asynchronous to        north edge, above the
                         ``core_clk``                    column
-both            shift   100 MHz, ``scan_en`` at 1
+both            shift   100 MHz, scan enable at 1
 ==============  ======  ==============================  =====================
 
 Setup and hold are checked at SS (0.63 V, 100 C) and hold also at FF, with
@@ -697,8 +702,11 @@ All registers are scan registers. The kit's scan register (SDFH) has no
 asynchronous reset, and the functional registers therefore use synchronous
 resets. Clock gates use the kit's ICG cell behind a wrapper, with its test
 enable on ``scan_en``, so that a shift reaches all registers. The scan ports
-stand in the RTL of both levels. In shift mode both clocks run at 100 MHz
-and ``scan_en`` is held at 1.
+stand in the RTL of both levels. In shift mode both clocks run at 100 MHz.
+The shift SDCs hold the scan enable pin of every scan register at 1 and give
+``scan_en`` a 300 ps input budget, so that the clock gates still pass the
+clock and every register is timed. Holding ``scan_en`` itself at 1 would stop
+the clock at every gate in static timing.
 
 ======  ============  ===================================================
 Level   Clock         Chains
