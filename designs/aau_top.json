@@ -3,7 +3,7 @@
   "files": [
     "rtl/aau_slice_pkg.sv",
     "rtl/aau_top_pkg.sv",
-    "rtl/aau_slice.sv",
+    "build/eco/rtl/aau_slice.sv",
     "rtl/aau_slice_input_buffer.sv",
     "rtl/aau_mshr_table.sv",
     "rtl/aau_int_unit.sv",

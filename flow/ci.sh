@@ -7,6 +7,13 @@ log_dir=build/ci
 mkdir -p "$log_dir"
 rm -f "$log_dir"/*.status
 
+# Apply the ECO patches to a copy of the RTL, which the benches read
+if ! make eco-rtl > "$log_dir/eco_rtl.log" 2>&1; then
+    cat "$log_dir/eco_rtl.log"
+    echo "ci: fail eco_rtl"
+    exit 1
+fi
+
 # Run one step in the background, with its log and its exit status
 step() {
     local name=$1

@@ -5,7 +5,7 @@
 # the target fails at the end if any did.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory views-slice
+	$(MAKE) --no-print-directory eco-rtl eco-synth-slice views-slice
 	$(MAKE) --no-print-directory final-top power-sources
 	@failed=""; \
 	for design in aau_slice aau_top; do \

@@ -1,6 +1,6 @@
 # Slice flow
 
-.PHONY: cts-slice route-slice eco-slice final-slice views-slice
+.PHONY: cts-slice route-slice eco-slice eco-rtl-slice final-slice views-slice
 
 # Slice settings
 SLICE := $(BUILD)/aau_slice
@@ -115,10 +115,20 @@ $(SLICE)/6_4_eco.odb: $(SLICE)/6_4_eco.stamp
 	$(call run,$(SLICE_ENV) $(OPENROAD) flow/eco.tcl,6_4_eco)
 	@cat $(SLICE)/reports/6_4_slack.txt
 
+# ECO of the writeback room flag on the repaired slice (eco/)
+eco-rtl-slice: $(SLICE)/6_5_eco_rtl.odb
+
+$(SLICE)/6_5_eco_rtl.stamp: $(SLICE)/6_4_eco.odb flow/eco_writeback_room.tcl flow/aau_slice.sdc $(CORNER_SESSION) FORCE
+	$(call stamp,)
+
+$(SLICE)/6_5_eco_rtl.odb: $(SLICE)/6_5_eco_rtl.stamp
+	$(call run,$(SLICE_ENV) $(OPENROAD) flow/eco_writeback_room.tcl,6_5_eco_rtl)
+	@cat $(SLICE)/reports/6_5_slack.txt $(SLICE)/reports/6_5_summary.txt
+
 # Final database, netlist and GDS
 final-slice: $(SLICE)/6_final.gds
 
-$(SLICE)/6_final.stamp: $(SLICE)/6_4_eco.odb flow/finish.tcl flow/aau_slice.sdc $(CORNER_SESSION) FORCE
+$(SLICE)/6_final.stamp: $(SLICE)/6_5_eco_rtl.odb flow/finish.tcl flow/aau_slice.sdc $(CORNER_SESSION) FORCE
 	$(call stamp,)
 
 $(SLICE)/6_final.odb: $(SLICE)/6_final.stamp
@@ -160,3 +170,30 @@ $(SLICE)/aau_slice_%.lib: $(SLICE)/aau_slice_%.stamp
 
 $(SLICE)/aau_slice_budget.sdc: $(SLICE_ABSTRACT) flow/budget.tcl flow/aau_slice.sdc $(SESSION)
 	$(call run,$(SLICE_ENV) ABSTRACT_ODB=$(SLICE_ABSTRACT) $(OPENROAD) flow/budget.tcl,budget)
+
+# The RTL with the ECO patches of eco/ applied, in a copy that the benches
+# and the slice's sign-off read, and its synthesis, which sign-off's
+# equivalence check compares with the final netlist. rtl/ keeps the frozen
+# text that the flow builds from.
+ECO_DIR := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco-rtl eco-synth-slice
+
+eco-rtl: $(ECO_DIR)/rtl.done
+
+$(ECO_DIR)/rtl.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv) FORCE
+	$(call stamp,)
+
+$(ECO_DIR)/rtl.done: $(ECO_DIR)/rtl.stamp
+	@rm -rf $(ECO_DIR)/rtl
+	@mkdir -p $(ECO_DIR)/rtl
+	@cp rtl/*.sv $(ECO_DIR)/rtl/
+	@for patch in $(ECO_PATCHES); do echo "flow: applying $$patch"; patch -s -p1 -d $(ECO_DIR) < $$patch; done
+	@touch $@
+
+eco-synth-slice: $(ECO_DIR)/aau_slice/1_synth.v
+
+$(ECO_DIR)/aau_slice/1_synth.v: $(ECO_DIR)/rtl.done flow/synth.tcl flow/abc.script flow/kit.tcl $(SLICE_FILES)
+	@mkdir -p $(@D)/logs
+	@sed 's#^rtl/#$(ECO_DIR)/rtl/#' $(SLICE_FILES) > $(ECO_DIR)/aau_slice.files
+	$(call run,DESIGN=aau_slice OUT_DIR=$(@D) FILE_LIST=$(ECO_DIR)/aau_slice.files $(YOSYS) -c flow/synth.tcl,1_synth)

@@ -3,10 +3,18 @@
 include = "signoff/aau_slice.limits.toml"
 design = "designs/aau_slice.json"
 
+# The slice is the frozen flow's repaired layout with the writeback room ECO
+# of eco/ on it, so the equivalence check reads a synthesis of the patched RTL
 [files]
-synth = "build/flow/aau_slice/1_synth.v"
+synth = "build/eco/aau_slice/1_synth.v"
 odb = "build/flow/aau_slice/6_final.odb"
 gds = "build/flow/aau_slice/6_final.gds"
+
+# The ECO adds seven cells on the routed slice and routes their nets again;
+# everything the top relies on stays as the frozen flow built it
+[frozen]
+start = "build/flow/aau_slice/6_4_eco.odb"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
