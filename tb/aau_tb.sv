@@ -292,6 +292,8 @@ module aau_tb;
     else $error("credit or egress flit while d2d_link_up is low");
   assert property (@(posedge core_clk) disable iff (!armed) d2d_tx_valid |-> d2d_tx_flit[511:485] == '0)
     else $error("egress header bits [31:5] are not zero");
+  assert property (@(posedge core_clk) disable iff (!armed) !d2d_tx_valid |-> d2d_tx_flit == '0)
+    else $error("egress flit bus is not zero while d2d_tx_valid is low");
   assert property (@(posedge core_clk) disable iff (!armed) ft_out_ctrl == $past(ft_in_ctrl, 2))
     else $error("feedthrough control is not the input of two cycles before");
 
@@ -1527,6 +1529,44 @@ module aau_tb;
       l2_settings[s].ack_delay_max = 30;
       l2_settings[s].writeback_ready_percent = 60;
     end
+
+    // Core reset while egress flits leave every cycle
+    $display("[%0t] resets: core reset with an egress flit on the bus", $time);
+    flit = flit_of(op(OP_OR, address_of(0, 6, 8)), op(OP_OR, address_of(1, 6, 8)), op(OP_OR, address_of(2, 6, 8)),
+                   op(OP_OR, address_of(3, 6, 8)));
+    send(flit);
+    drain();
+    for (int n = 0; n < 48; n++) begin
+      flit = flit_of(op(OP_ADD, address_of(0, 6, 8), 64'(n + 1)), op(OP_ADD, address_of(1, 6, 8), 64'(n + 1)),
+                     op(OP_ADD, address_of(2, 6, 8, 1), 64'(n + 1)), op(OP_ADD, address_of(3, 6, 8, 1), 64'(n + 1)));
+      send(flit);
+    end
+    begin
+      int streak;
+      int waited;
+      streak = 0;
+      waited = 0;
+      while (streak < 8 && waited < 200) begin
+        @(negedge core_clk);
+        streak = d2d_tx_valid ? streak + 1 : 0;
+        waited++;
+      end
+    end
+    #(0.1 * core_period);
+    if (!d2d_tx_valid) begin
+      bench_error("no egress flit on the bus when the core reset was asserted");
+    end
+    core_rst_n = 1'b0;
+    core_resets++;
+    $display("[%0t] core reset %0d asserted at cycle %0d", $time, core_resets, core_cycle);
+    repeat (6) @(negedge core_clk);
+    reset_senders();
+    #(0.2 * core_period);
+    core_rst_n = 1'b1;
+    wait_link_up();
+    wait_core_ready();
+    take_baseline();
+
     set_counter(4, 10, 1000);
     set_counter(20, 0, 1234);
 
@@ -1684,6 +1724,320 @@ module aau_tb;
     cycles(300);
     stop_traffic();
     final_check();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Counter and limit accesses while the egress is stalled
+  //--------------------------------------------------------------------------------------------------
+  // Stall cycles after the register access is posted, well past its wait-state bound
+  localparam int STALL_CYCLES = 400;
+
+  // Stop the egress credits and queue flits of appends to counter 3 and adds to cached lines, so that
+  // results back up into the append path
+  task automatic stall_egress();
+    flit_t flit;
+    u_adapter.egress_starve = 1;
+    for (int n = 0; n < 40; n++) begin
+      flit = flit_of(op(OP_APPEND, 40'd3, 64'd1), op(OP_ADD, address_of(n % 4, 112 + n % 4, 3), 64'(n + 1)),
+                     op(OP_APPEND, 40'd3, {32'hFFFF0000, 32'd2}), op(OP_ADD, address_of((n + 1) % 4, 116, 3, 1), 64'd1));
+      send(flit);
+    end
+    cycles(300);
+    if (u_adapter.pending() == 0) begin
+      bench_error("ingress flits did not back up behind the stalled egress");
+    end
+  endtask
+
+  task automatic release_egress();
+    longint flits;
+    flits = u_adapter.egress_flits;
+    cycles(STALL_CYCLES);
+    if (u_adapter.egress_flits != flits) begin
+      bench_error("egress flits left while the egress credits were stopped");
+    end
+    u_adapter.egress_starve = 0;
+  endtask
+
+  // One register access, which must end within the wait-state bound while the egress stays stalled
+  task automatic stalled_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata);
+    int    id;
+    bit    error;
+    bit    aborted;
+    string kind;
+    kind = "read";
+    if (write) begin
+      kind = "write";
+    end
+    id = u_ahb.post(write, address, wdata);
+    u_ahb.collect(id, rdata, error, aborted);
+    $display("[%0t] ahb: %s of %03h with the egress stalled took %0d wait states", $time, kind, address,
+             u_ahb.last_waits);
+    if (error || aborted) begin
+      bench_error($sformatf("AHB %s of %03h with the egress stalled got error %0d aborted %0d", kind, address, error,
+                            aborted));
+    end
+    if (!u_adapter.egress_starve) begin
+      bench_error($sformatf("AHB %s of %03h ended only after the egress credits returned", kind, address));
+    end
+  endtask
+
+  task automatic stalled_check(bit write, logic [11:0] address, logic [31:0] wdata, logic [31:0] expected);
+    logic [31:0] data;
+    stall_egress();
+    fork
+      release_egress();
+      stalled_access(write, address, wdata, data);
+    join
+    if (!write && data != expected) begin
+      bench_error($sformatf("register %03h read %08h with the egress stalled, expected %08h", address, data,
+                            expected));
+    end
+    drain();
+  endtask
+
+  // Read and write counter 3 while its own appends wait behind the stall. Every append result and the final
+  // value must follow from one serial order of the appends, the read and then the write.
+  task automatic stalled_counter_check();
+    logic [31:0] start;
+    logic [31:0] written;
+    logic [31:0] seen;
+    logic [31:0] unused;
+    logic [31:0] running;
+    logic [31:0] value;
+    int          count;
+    int          split;
+    bit          read_found;
+
+    start = u_scoreboard.counter_value[3];
+    written = 32'h00500000;
+    u_scoreboard.traced_tags.delete();
+    u_scoreboard.traced_increments.delete();
+    u_scoreboard.traced_counter = 3;
+    stall_egress();
+    fork
+      release_egress();
+      begin
+        stalled_access(0, REG_COUNTER + 12'd12, 32'd0, seen);
+        stalled_access(1, REG_COUNTER + 12'd12, written, unused);
+      end
+    join
+    drain();
+    u_scoreboard.traced_counter = -1;
+
+    // Check that every append fits under the largest limit
+    count = u_scoreboard.traced_tags.size();
+    for (int i = 0; i < count; i++) begin
+      if (u_scoreboard.received[u_scoreboard.traced_tags[i]].status != ST_OK) begin
+        bench_error($sformatf("append %0d of %0d to counter 3 got status %0d under limit ffffffff", i, count,
+                              u_scoreboard.received[u_scoreboard.traced_tags[i]].status));
+      end
+    end
+
+    // Find the write: the first append that does not go on from the start value
+    split = count;
+    running = start;
+    for (int i = 0; i < count; i++) begin
+      value = u_scoreboard.received[u_scoreboard.traced_tags[i]].value[31:0];
+      if (value != running) begin
+        split = i;
+        break;
+      end
+      running = running + u_scoreboard.traced_increments[i];
+    end
+
+    // The read comes before the write
+    read_found = 0;
+    running = start;
+    for (int i = 0; i <= split; i++) begin
+      read_found |= seen == running;
+      if (i < split) begin
+        running = running + u_scoreboard.traced_increments[i];
+      end
+    end
+    if (!read_found) begin
+      bench_error($sformatf("counter 3 read %08h, which no serial order of %0d appends from %08h gives", seen,
+                            split, start));
+    end
+
+    // Appends after the write go on from the written value
+    running = written;
+    for (int i = split; i < count; i++) begin
+      value = u_scoreboard.received[u_scoreboard.traced_tags[i]].value[31:0];
+      if (value != running) begin
+        bench_error($sformatf("append %0d of %0d to counter 3 returned %08h, expected %08h after the write at %0d",
+                              i, count, value, running, split));
+        break;
+      end
+      running = running + u_scoreboard.traced_increments[i];
+    end
+    $display("[%0t] ahb: counter 3 written after %0d of %0d appends, read %08h", $time, split, count, seen);
+    u_scoreboard.counter_value[3] = running;
+    reg_check(REG_COUNTER + 12'd12, running, "counter 3 after the appends and the write");
+  endtask
+
+  // Cap counter 3 at its own value while its appends wait behind the stall, with a read of the counter on
+  // either side of the limit write. Every append result, both reads and the final value must follow from
+  // one serial order in which the write sits at one point among the appends.
+  task automatic stalled_limit_check();
+    logic [31:0] start;
+    logic [31:0] old_limit;
+    logic [31:0] new_limit;
+    logic [31:0] earlier_read;
+    logic [31:0] later_read;
+    logic [31:0] limit_seen;
+    logic [31:0] unused;
+    logic [31:0] final_value;
+    logic [31:0] value;
+    logic [31:0] limit;
+    logic [31:0] increment;
+    logic [1:0]  status;
+    logic [1:0]  closest_status;
+    logic [31:0] closest_value;
+    result_t     result;
+    int          count;
+    int          split;
+    int          reach;
+    int          closest;
+    int          closest_reach;
+    int          refused;
+    bit          fits;
+    bit          earlier_found;
+    bit          later_found;
+
+    start = 32'd2000;
+    old_limit = 32'd2100;
+    set_counter(3, start, old_limit);
+    u_scoreboard.traced_tags.delete();
+    u_scoreboard.traced_increments.delete();
+    u_scoreboard.traced_counter = 3;
+    stall_egress();
+    fork
+      release_egress();
+      begin
+        stalled_access(0, REG_COUNTER + 12'd12, 32'd0, earlier_read);
+        new_limit = earlier_read;
+        stalled_access(1, REG_LIMIT + 12'd12, new_limit, unused);
+        stalled_access(0, REG_COUNTER + 12'd12, 32'd0, later_read);
+        stalled_access(0, REG_LIMIT + 12'd12, 32'd0, limit_seen);
+      end
+    join
+    drain();
+    u_scoreboard.traced_counter = -1;
+    if (limit_seen != new_limit) begin
+      bench_error($sformatf("limit 3 read %08h with the egress stalled, after a write of %08h", limit_seen,
+                            new_limit));
+    end
+
+    // Try the write after each number of appends in turn
+    count = u_scoreboard.traced_tags.size();
+    split = -1;
+    closest = 0;
+    closest_reach = -1;
+    closest_status = ST_OK;
+    closest_value = '0;
+    final_value = start;
+    for (int position = 0; position <= count && split < 0; position++) begin
+      value = start;
+      limit = old_limit;
+      earlier_found = 0;
+      later_found = 0;
+      reach = count;
+      for (int i = 0; i <= count; i++) begin
+        if (i == position) begin
+          limit = new_limit;
+        end
+        earlier_found |= i <= position && value == earlier_read;
+        later_found |= i >= position && value == later_read;
+        if (i == count) begin
+          break;
+        end
+        increment = u_scoreboard.traced_increments[i];
+        result = u_scoreboard.received[u_scoreboard.traced_tags[i]];
+        fits = {1'b0, value} + {1'b0, increment} <= {1'b0, limit};
+        status = fits ? ST_OK : ST_LIMIT;
+        if (result.status != status || result.value != {32'd0, value}) begin
+          reach = i;
+          if (reach > closest_reach) begin
+            closest = position;
+            closest_reach = reach;
+            closest_status = status;
+            closest_value = value;
+          end
+          break;
+        end
+        if (fits) begin
+          value = value + increment;
+        end
+      end
+      if (reach == count && earlier_found && later_found) begin
+        split = position;
+        final_value = value;
+      end else if (reach == count && closest_reach < count) begin
+        closest = position;
+        closest_reach = count;
+      end
+    end
+
+    // Report the order that came closest when none fits
+    if (split < 0 && closest_reach < count) begin
+      result = u_scoreboard.received[u_scoreboard.traced_tags[closest_reach]];
+      bench_error({$sformatf("append %0d of %0d to counter 3 got status %0d value %08h, ", closest_reach, count,
+                             result.status, result.value[31:0]),
+                   $sformatf("but the closest order, with the limit write after %0d appends, ", closest),
+                   $sformatf("gives status %0d value %08h", closest_status, closest_value)});
+    end else if (split < 0) begin
+      bench_error({$sformatf("counter 3 read %08h before and %08h after its limit write, ", earlier_read, later_read),
+                   $sformatf("but the results first fit a write after %0d of %0d appends", closest, count)});
+    end
+
+    // Check that the write fell among the appends, or the case has tested nothing
+    if (split >= 0) begin
+      refused = 0;
+      for (int i = 0; i < count; i++) begin
+        refused += int'(u_scoreboard.received[u_scoreboard.traced_tags[i]].status == ST_LIMIT);
+      end
+      $display("[%0t] ahb: limit 3 lowered from %0d to %0d after %0d of %0d appends, %0d answered LIMIT", $time,
+               old_limit, new_limit, split, count, refused);
+      if (split == 0 || split == count) begin
+        bench_error($sformatf("limit 3 write fell after %0d of %0d appends, not among them", split, count));
+      end
+    end
+
+    // Read back the final value and limit
+    if (split >= 0) begin
+      u_scoreboard.counter_value[3] = final_value;
+      reg_check(REG_COUNTER + 12'd12, final_value, "counter 3 after the appends and the limit write");
+    end
+    u_scoreboard.counter_limit[3] = new_limit;
+    reg_check(REG_LIMIT + 12'd12, new_limit, "limit 3 after the appends");
+  endtask
+
+  task automatic test_egress_stall();
+    flit_t flit;
+    $display("[%0t] ahb: counter and limit accesses with the egress stalled", $time);
+
+    // Warm the lines that the adds use
+    for (int i = 0; i < 4; i++) begin
+      flit = flit_of(op(OP_OR, address_of(0, 112 + i, 3)), op(OP_OR, address_of(1, 112 + i, 3)),
+                     op(OP_OR, address_of(2, 112 + i, 3)), op(OP_OR, address_of(3, 112 + i, 3)));
+      send(flit);
+      flit = flit_of(op(OP_OR, address_of(i, 116, 3, 1)));
+      send(flit);
+    end
+    drain();
+    set_counter(3, 32'd1000, 32'hFFFFFFFF);
+    set_counter(40, 32'h12340040, 32'h50000000);
+    set_counter(41, 32'd7, 32'h00410041);
+    set_counter(42, 32'd0, 32'hFFFFFFFF);
+
+    // Time each access in a stall of its own
+    stalled_check(0, REG_COUNTER + 12'd160, 32'd0, 32'h12340040);
+    stalled_check(0, REG_LIMIT + 12'd164, 32'd0, 32'h00410041);
+    stalled_check(1, REG_COUNTER + 12'd168, 32'd9, 32'd0);
+    u_scoreboard.counter_value[42] = 32'd9;
+    reg_check(REG_COUNTER + 12'd168, 32'd9, "counter 42 written with the egress stalled");
+    stalled_counter_check();
+    stalled_limit_check();
   endtask
 
   //--------------------------------------------------------------------------------------------------
@@ -1890,6 +2244,8 @@ module aau_tb;
       end while (status[1]);
       drain();
     end
+
+    test_egress_stall();
 
     // Core registers refuse access until the walks end after a core reset
     $display("[%0t] ahb: accesses during and right after the walks", $time);
@@ -2241,6 +2597,88 @@ module aau_tb;
     cycles(2);
   endtask
 
+  // Wait until slice 1 has nothing open at its L2 port, so that a count starts from zero
+  task automatic quiet_writebacks();
+    int waited;
+    waited = 0;
+    cycles(40);
+    while (u_l2_1.writes.size() != 0 || l2_wb_valid[1]) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 2000) begin
+        abort_run("slice 1 writebacks never settled");
+      end
+    end
+  endtask
+
+  // Withhold the write acknowledgements of slice 1 until it has presented all it may, and check that it
+  // keeps exactly WRITEBACKS_OPEN unacknowledged
+  task automatic count_open_writebacks(string cause);
+    int waited;
+    waited = 0;
+    while (u_l2_1.writes.size() < WRITEBACKS_OPEN && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    cycles(100);
+    $display("[%0t] conflicts: slice 1 kept %0d writebacks unacknowledged on %s", $time, u_l2_1.most_writes, cause);
+    if (u_l2_1.most_writes != WRITEBACKS_OPEN || u_l2_1.writes.size() != WRITEBACKS_OPEN) begin
+      bench_error($sformatf("slice 1 kept at most %0d writebacks unacknowledged on %s (%0d after the wait), expected %0d",
+                            u_l2_1.most_writes, cause, u_l2_1.writes.size(), WRITEBACKS_OPEN));
+    end
+    u_l2_1.ack_hold = 0;
+  endtask
+
+  // Twelve dirty lines of slice 1, at indexes 1, 4, ..., 34, are evicted and then flushed
+  task automatic writeback_limit();
+    flit_t flit;
+    settle();
+    for (int i = 0; i < 12; i += 4) begin
+      flit = flit_of(op(OP_ADD, address_of(1, 1 + 3 * i, 40), 64'(i + 1)),
+                     op(OP_ADD, address_of(1, 4 + 3 * i, 40, 1), 64'(i + 2)),
+                     op(OP_ADD, address_of(1, 7 + 3 * i, 40), 64'(i + 3)),
+                     op(OP_ADD, address_of(1, 10 + 3 * i, 40, 1), 64'(i + 4)));
+      send(flit);
+    end
+    drain();
+    quiet_writebacks();
+
+    // Evict each with a missing line of its index
+    u_l2_1.ack_hold = 1;
+    u_l2_1.most_writes = 0;
+    l2_settings[1].writeback_ready_percent = 50;
+    for (int i = 0; i < 12; i += 4) begin
+      flit = flit_of(op(OP_XOR, address_of(1, 1 + 3 * i, 41), 64'(i + 5)),
+                     op(OP_XOR, address_of(1, 4 + 3 * i, 41, 1), 64'(i + 6)),
+                     op(OP_XOR, address_of(1, 7 + 3 * i, 41), 64'(i + 7)),
+                     op(OP_XOR, address_of(1, 10 + 3 * i, 41, 1), 64'(i + 8)));
+      send(flit);
+    end
+    count_open_writebacks("evictions");
+    drain();
+    quiet_writebacks();
+
+    // Flush the twelve lines that replaced them
+    u_l2_1.ack_hold = 1;
+    u_l2_1.most_writes = 0;
+    reg_write(REG_CONTROL, 32'd1);
+    count_open_writebacks("the flush walk");
+    begin
+      logic [31:0] status;
+      int          polls;
+      polls = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        polls++;
+        if (polls > 2000) begin
+          abort_run("flush busy never cleared");
+        end
+      end while (status[1]);
+    end
+    void'(u_scoreboard.check_memory());
+    l2_default();
+  endtask
+
   task automatic test_conflicts();
     flit_t       flit;
     logic [39:0] line_a;
@@ -2489,6 +2927,10 @@ module aau_tb;
     plain_traffic(400, 0, 14);
     drain(8000);
     l2_default();
+
+    // (i) Writebacks awaiting acknowledgement, on evictions and on a flush
+    $display("[%0t] conflicts: writebacks held unacknowledged", $time);
+    writeback_limit();
     final_check();
   endtask
 

@@ -98,6 +98,11 @@ module aau_tb_ahb_master
     if (!active && !aborted && (error || waits != 0)) begin
       bench_error($sformatf("AHB idle transfer at %03h got a wait state or an error", transfer.address));
     end
+    // The first cycle of an ERROR response is counted in waits but is no wait state
+    if (!aborted && waits - int'(error) > AHB_WAIT_LIMIT) begin
+      bench_error($sformatf("AHB transfer to %03h, write %0d, took %0d wait states, more than %0d", transfer.address,
+                            transfer.write, waits - int'(error), AHB_WAIT_LIMIT));
+    end
     done[transfer.id] = '{error: error, aborted: aborted, rdata: rdata, wait_states: waits};
     if (waits > most_waits) begin
       most_waits = waits;

@@ -64,6 +64,9 @@ module aau_tb_l2
   longint ack_cycle [logic [35:0]];
   int write_stalls = 0;
 
+  // Withhold every write acknowledgement while set
+  bit ack_hold = 0;
+
   initial begin
     rd_ready = 1'b0;
     wb_ready = 1'b0;
@@ -235,7 +238,7 @@ module aau_tb_l2
       end
 
       // Acknowledge the oldest writeback and apply it
-      if (writes.size() > 0 && writes[0].due <= cycle) begin
+      if (!ack_hold && writes.size() > 0 && writes[0].due <= cycle) begin
         l2_lines[writes[0].line] = writes[0].data;
         ack_last = 1'b1;
         ack_last_line = writes[0].line;

@@ -36,6 +36,9 @@ package aau_tb_pkg;
   localparam int WRITEBACKS_OPEN  = 4;
   localparam int WINDOW           = 32;
 
+  // Wait states that AMBA AHB recommends a slave never exceeds
+  localparam int AHB_WAIT_LIMIT   = 16;
+
   localparam logic [63:0] FILL_PATTERN = 64'h9E3779B97F4A7C15;
   localparam logic [31:0] CANONICAL_NAN = 32'h7FC00000;
 

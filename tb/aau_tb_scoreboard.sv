@@ -79,6 +79,13 @@ module aau_tb_scoreboard
   bit          first_error_valid = 0;
   logic [24:0] first_error_info;
 
+  // Appends to one counter that AHB also writes. The order between the write and the appends is free,
+  // so their values and statuses are left to the test, which finds the serial order from the results.
+  int          traced_counter = -1;
+  bit          traced_tag [4096];
+  int          traced_tags [$];
+  logic [31:0] traced_increments [$];
+
   // Word histories for the flush check under traffic
   bit          history_enable = 0;
   logic [63:0] history [logic [36:0]][$];
@@ -91,6 +98,7 @@ module aau_tb_scoreboard
       probe[t] = 0;
       freeing_of_tag[t] = -1;
       slice_tag[t] = 0;
+      traced_tag[t] = 0;
     end
     reset_state();
   end
@@ -201,6 +209,7 @@ module aau_tb_scoreboard
     end
     tag_state[tag] = TAG_EXPECTED;
     slice_tag[tag] = 0;
+    traced_tag[tag] = 0;
     serial_of_tag[tag] = -1;
     expected[tag].status = status;
     expected[tag].value = value;
@@ -243,6 +252,11 @@ module aau_tb_scoreboard
         counter_value[index] = sum[31:0];
       end else begin
         expect_result(request.tag, ST_LIMIT, {32'd0, counter_value[index]});
+      end
+      if (index == traced_counter) begin
+        traced_tag[request.tag] = 1;
+        traced_tags.push_back(int'(request.tag));
+        traced_increments.push_back(request.operand[31:0]);
       end
       return;
     end
@@ -455,7 +469,13 @@ module aau_tb_scoreboard
       bench_error($sformatf("tag %03h of slice %0d arrived in result slot %0d",
                             tag, slice_of_address({word_of_tag[tag], 3'b000}), slot));
     end
-    if (status != expected[tag].status || value != expected[tag].value) begin
+    if (traced_tag[tag] && value[63:32] != 32'd0) begin
+      bench_error($sformatf("append tag %03h returned %016h, not a 32-bit value", tag, value));
+    end
+    if (traced_tag[tag] && status != ST_OK && status != ST_LIMIT) begin
+      bench_error($sformatf("append tag %03h got status %0d", tag, status));
+    end
+    if (!traced_tag[tag] && (status != expected[tag].status || value != expected[tag].value)) begin
       bench_error($sformatf("tag %03h got status %0d value %016h, expected status %0d value %016h",
                             tag, status, value, expected[tag].status, expected[tag].value));
     end
