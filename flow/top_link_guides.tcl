@@ -8,7 +8,9 @@
 # the detailed router finds seven, so it took 426 of the seventh pass's 1,086
 # link nets off M7 (runs/top_seventh_pass.rst). Over the margin their wires
 # broke the slew limit, and beside the slices' east edge they shorted to the
-# slices' supply pins.
+# slices' supply pins. Each column is moved to the nearest place clear of the
+# M7 supply straps, since columns laid over a strap pair left 143 M7 shorts
+# and spacing markers in the seventh pass.
 proc link_guide_box {net layer via_layer x0 y0 x1 y1 {term 0}} {
   set tech [[ord::get_db] getTech]
   set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
@@ -53,6 +55,23 @@ proc straighten_link_guides {} {
     lappend slice_boxes [list [$box yMin] [$box yMax]]
   }
   set slice_boxes [lsort -integer -index 0 $slice_boxes]
+
+  # M7 supply straps, widened by one track pitch on each side
+  set m7 [[[ord::get_db] getTech] findLayer M7]
+  set keep_out [$m7 getPitch]
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $m7 || [$sbox getDY] <= [$sbox getDX]} continue
+        lappend straps [list [expr {[$sbox xMin] - $keep_out}] [expr {[$sbox xMax] + $keep_out}]]
+      }
+    }
+  }
+  set straps [lsort -unique $straps]
+  puts "link_guides: [llength $straps] M7 straps kept clear"
+  set moved 0
   for {set index 1} {$index < [llength $slice_boxes]} {incr index} {
     lappend channels [list [lindex $slice_boxes [expr {$index - 1}] 1] [lindex $slice_boxes $index 0]]
   }
@@ -78,8 +97,7 @@ proc straighten_link_guides {} {
       set detour 0
       foreach guide [$net getGuides] {
         set box [$guide getBox]
-        set layer [[$guide getLayer] getName]
-        if {[$box xMin] < $slice_west || ($layer ne "M7" && [$box xMax] > $slice_east)} {
+        if {[$box xMin] < $slice_west || [$box xMax] > $slice_east} {
           set detour 1
         }
       }
@@ -99,9 +117,32 @@ proc straighten_link_guides {} {
       lassign [[lindex $others 0] getAvgXY] found station_x station_y
       lassign [$iterm getAvgXY] found pin_x pin_y
 
-      # Gcell boxes of both pins, of the M7 column and of the channel
-      set column_x0 [expr {(($station_x / $gcell) - 2) * $gcell}]
+      # Gcell boxes of both pins, of the M7 column and of the channel. Try the
+      # column at the station first, then one gcell further out on either
+      # side at a time.
+      set station_x0 [expr {($station_x / $gcell) * $gcell}]
+      set centered [expr {$station_x0 - 2 * $gcell}]
+      set column_x0 $centered
+      foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+        set trial [expr {$centered + $step * $gcell}]
+        set clear 1
+        foreach strap $straps {
+          if {[lindex $strap 0] < $trial + 5 * $gcell && [lindex $strap 1] > $trial} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set column_x0 $trial
+          break
+        }
+      }
+      if {$column_x0 != $centered} {
+        incr moved
+      }
       set column_x1 [expr {$column_x0 + 5 * $gcell}]
+      set stack_x0 [expr {min($column_x0, $station_x0)}]
+      set stack_x1 [expr {max($column_x1, $station_x0 + $gcell)}]
       set station_y0 [expr {($station_y / $gcell) * $gcell}]
       set pin_x0 [expr {(($pin_x / $gcell) - 1) * $gcell}]
       set pin_x1 [expr {$pin_x0 + 3 * $gcell}]
@@ -115,7 +156,7 @@ proc straighten_link_guides {} {
 
       # Replace the guides
       $net clearGuides
-      link_guide_stack $net M7 $column_x0 $station_y0 $column_x1 [expr {$station_y0 + $gcell}]
+      link_guide_stack $net M7 $stack_x0 $station_y0 $stack_x1 [expr {$station_y0 + $gcell}]
       link_guide_box $net M7 M7 $column_x0 $column_y0 $column_x1 $column_y1
       link_guide_box $net M6 M7 $column_x0 $channel_y0 $column_x1 $channel_y1
       foreach layer {M4 M5 M6} next {M5 M6 M7} {
@@ -128,5 +169,5 @@ proc straighten_link_guides {} {
       incr rewritten
     }
   }
-  puts "link_guides: $rewritten link nets given an M7 column of their own, $kept left to the global router's guides"
+  puts "link_guides: $rewritten link nets given an M7 column of their own, $moved of them moved clear of a strap, $kept left to the global router's guides"
 }
