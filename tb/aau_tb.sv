@@ -2012,6 +2012,94 @@ module aau_tb;
     reg_check(REG_LIMIT + 12'd12, new_limit, "limit 3 after the appends");
   endtask
 
+  // Write counter 3 to one below its limit while its groups of +1 and +2 wait behind the stall. The group
+  // after the write was judged to fit whole from the old value, and now only its +1 fits. Every result and
+  // the final value must follow from one serial order with the write between two flits.
+  task automatic stalled_counter_limit_check();
+    logic [31:0] start;
+    logic [31:0] limit;
+    logic [31:0] written;
+    logic [31:0] unused;
+    logic [31:0] running;
+    logic [31:0] increment;
+    logic [1:0]  status;
+    result_t     result;
+    int          count;
+    int          split;
+    int          refused;
+    bit          fits;
+
+    start = 32'd3000;
+    limit = 32'd3600;
+    written = limit - 32'd1;
+    set_counter(3, start, limit);
+    u_scoreboard.traced_tags.delete();
+    u_scoreboard.traced_increments.delete();
+    u_scoreboard.traced_counter = 3;
+    stall_egress();
+    fork
+      release_egress();
+      stalled_access(1, REG_COUNTER + 12'd12, written, unused);
+    join
+    drain();
+    u_scoreboard.traced_counter = -1;
+
+    // Find the first append that does not go on from the start value
+    count = u_scoreboard.traced_tags.size();
+    split = count;
+    running = start;
+    for (int i = 0; i < count; i++) begin
+      increment = u_scoreboard.traced_increments[i];
+      result = u_scoreboard.received[u_scoreboard.traced_tags[i]];
+      fits = {1'b0, running} + {1'b0, increment} <= {1'b0, limit};
+      status = fits ? ST_OK : ST_LIMIT;
+      if (result.status != status || result.value != {32'd0, running}) begin
+        split = i;
+        break;
+      end
+      if (fits) begin
+        running = running + increment;
+      end
+    end
+    if (split == 0 || split == count) begin
+      bench_error($sformatf("counter 3 write fell after %0d of %0d appends, not among them", split, count));
+    end
+
+    // Check that a whole flit follows the write
+    if (split + 1 < count) begin
+      if (u_scoreboard.traced_increments[split] != 32'd1
+          || u_scoreboard.traced_increments[split + 1] != 32'd2) begin
+        bench_error($sformatf("counter 3 write fell inside a flit's group, before append %0d of %0d", split, count));
+      end
+    end
+
+    // Follow the written value under the same limit
+    running = written;
+    refused = 0;
+    for (int i = split; i < count; i++) begin
+      increment = u_scoreboard.traced_increments[i];
+      result = u_scoreboard.received[u_scoreboard.traced_tags[i]];
+      fits = {1'b0, running} + {1'b0, increment} <= {1'b0, limit};
+      status = fits ? ST_OK : ST_LIMIT;
+      if (result.status != status || result.value != {32'd0, running}) begin
+        bench_error({$sformatf("append %0d of %0d to counter 3 got status %0d value %08h, ", i, count, result.status,
+                               result.value[31:0]),
+                     $sformatf("expected status %0d value %08h after the write at %0d", status, running, split)});
+        break;
+      end
+      refused += int'(!fits);
+      if (fits) begin
+        running = running + increment;
+      end
+    end
+    $display("[%0t] ahb: counter 3 set to %0d under limit %0d after %0d of %0d appends, %0d answered LIMIT", $time,
+             written, limit, split, count, refused);
+
+    // Read back the final value
+    u_scoreboard.counter_value[3] = running;
+    reg_check(REG_COUNTER + 12'd12, running, "counter 3 after its write near the limit");
+  endtask
+
   task automatic test_egress_stall();
     flit_t flit;
     $display("[%0t] ahb: counter and limit accesses with the egress stalled", $time);
@@ -2038,6 +2126,7 @@ module aau_tb;
     reg_check(REG_COUNTER + 12'd168, 32'd9, "counter 42 written with the egress stalled");
     stalled_counter_check();
     stalled_limit_check();
+    stalled_counter_limit_check();
   endtask
 
   //--------------------------------------------------------------------------------------------------
