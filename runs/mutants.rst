@@ -90,3 +90,46 @@ and 99.47% of branches (748 of 752) at the top, and 100% of lines and
 99.69% of branches at the slice, with no exclusion. The lines not reached
 are ``aau_ahb_slave.sv`` 105 to 108, ``aau_core_regs.sv`` 131 and an
 ``else`` in ``aau_slice.sv`` at 1076.
+
+Third round
+-----------
+
+The append unit, the egress packer and the ingress credit changed (a
+register access now goes past the append stages, and the egress send stops
+on the pin reset), and the slice's benches read the patched copy of its RTL
+(``build/eco/rtl``). ``signoff run signoff/aau_top.toml --only
+lock,design,bench,mutants,coverage -j 2`` and ``signoff run
+signoff/aau_slice.toml --only mutants,coverage -j 2`` on commit ``dc48c03``:
+
+=========  ================  ===============  ======================
+level      all modules       control logic    coverage
+=========  ================  ===============  ======================
+aau_top    29 of 30 caught   19 of 20 caught  99.74% lines, 99.52%
+                                              branches
+aau_slice  28 of 30 caught   18 of 20 caught  100% lines, 99.72%
+                                              branches
+=========  ================  ===============  ======================
+
+The first draw on the new append unit left a survivor in it, ``update_stale``
+never set, which lets a group predicted to fit whole under its limit finish
+in one cycle after a ``COUNTER`` write has made it no longer fit. The bench
+now writes counter 3 one below its limit while a two-append group waits
+behind a stalled egress, and that mutant fails the ``ahb`` run at the ports
+(an append result never leaves). Survivors of this draw::
+
+    top   1 (all)      aau_append_held.sv:256 out_select[0] inverted in the released append's slot
+    top   93 (control) miss-entry state reset lost in the first reset cycle, as before
+    slice 17, 22, 96, 108  the reservation group pick and the full miss table, as before
+
+Top survivor 1 changes only the lane in which a released append travels
+through the append unit. A released append always issues alone, its counter
+comes from its own lane's data, and the result queue takes a lone result
+whatever its lane, so the ports see no difference. A copy of the bench that
+hashed every top output on every edge gave identical hashes for all eleven
+runs with and without the mutant, while the mutant moved the lane of 1 of
+12 released appends in the ordering run and of 72 of 120 in the first
+random run; a side-by-side run of both append units for three million
+random cycles gave no output mismatch. A bounded formal check of the pair
+reached only five cycles, short of the nine that a release needs, so the
+survivor stands as unproved rather than as equivalent. No test can catch
+it, and none was added.
