@@ -202,6 +202,26 @@ results are in the records.
      - 296 (global route)
      - 0 router violations
      - 30,636 at global route, 179 cells new or resized
+   * - :doc:`slice_writeback_eco` (new layout of the repaired netlist)
+     - aau_slice
+     - ``5d8a6f1``
+     - global route, stopped in its repair
+     - -227.7 (SS, first route, before repair)
+     - -5,255.2
+     - +2.7 (FF, tree stage)
+     - 9,638
+     - not run
+     - 27,508 at the tree stage, 57.7%
+   * - :doc:`slice_writeback_eco` (frozen slice rebuilt)
+     - aau_slice
+     - ``19c141a``
+     - detailed route; repair after routing still in its passes
+     - -18.1 (SS)
+     - -226.2
+     - -60.1 (FF)
+     - 94 (first route)
+     - 0 router violations
+     - 22,947 at placement, 53.1%
    * - :doc:`top_full_pass` (trial: density 0.55, port branches fed early)
      - aau_top
      - ``5c0045b``

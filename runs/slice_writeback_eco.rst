@@ -1,0 +1,94 @@
+Slice: the writeback room as an ECO
+====================================
+
+The slice let at most three writebacks wait for their acknowledgement,
+where the interface specification (L2 ports, and Configuration constants)
+allows four. Its ``writeback_room`` flag is computed a cycle ahead and
+reserved an entry for a line read that might enter S2 in that cycle, whether
+or not one did, so the fourth entry filled only when line reads came in
+consecutive cycles. The repair counts the line read actually taken
+(``take_capture || take_flush``) in place of the constant one. The other
+flags computed the same way (result, miss entries, reservation table) were
+read against the specification: the miss-entry reserve is stated there
+(three free entries, four while S2 holds an operation), and the result queue
+and the reservation table have no figure at the ports.
+
+New layout of the repaired netlist
+----------------------------------
+
+The repaired RTL was first taken through the slice's flow from synthesis
+(build folder ``build8``, 8 threads). Synthesis gave 21,264 cells against
+the frozen netlist's 21,620, placement and the tree were as good as before
+(+28.9 ps at placement, +25.2 ps after the tree's repair), but the first
+global route overflowed by 9,638 over the line-store and reservation macro
+pair::
+
+    M2  187487  101145  53.95%  28 /  1 / 1709
+    M4  207353  108361  52.26%  52 /  2 / 4965
+    M6  170888   59527  34.83%  14 /  1 / 1877
+    Total  1066770  432138  40.51%  97 / 47 / 9638
+
+Every overflowed gcell lies between x = 50 and 70 um, over ``u_line_ram1``
+and ``u_resv_ram0``, which stand back to back and leave only M6 for
+east-west wires over their 17 um. Counted from the placed pins, 709 nets
+span that pair (the frozen floorplan's record counted 839 over the busiest
+column), so the demand is not larger; the placement of the new netlist put
+the line-store data and the input buffer's head on both sides of the pair
+in a way that the global router could not resolve. The frozen netlist,
+run again on this machine from the same flow, overflowed by 94 at the same
+point (the frozen record gives 296 for the whole stage), so the floorplan
+is sensitive to small changes of the netlist. The new layout was stopped
+during the global route's repair, before detailed routing.
+
+ECO on the routed slice
+-----------------------
+
+The repair is therefore made as an ECO on the frozen slice's routed and
+repaired database (``6_4_eco.odb``). ``rtl/`` keeps the frozen text, and
+``eco/aau_slice_writeback_room.patch`` holds the change, which
+``make eco-rtl`` applies to a copy in ``build/eco/rtl`` that the benches and
+the slice's sign-off read. Stage ``6_5_eco_rtl``
+(``flow/eco_writeback_room.tcl``) adds the new term with seven cells. The
+new flag is the old one OR (no line read taken AND count plus the line read
+in S2 = 3). Synthesis encodes the S2 kind one hot (bit 0 a capture, bit 3 a
+flush), so the D pins of those two bits carry the line read taken, and
+their outputs and ``s2_valid`` give the line read in S2::
+
+    not_taken   = NOR2(D(s2_kind[0]), D(s2_kind[3]))
+    line_in_s2  = NOR2(QN(s2_valid), AND2(QN(s2_kind[0]), QN(s2_kind[3])))
+    odd         = XNOR2(QN(count[0]), line_in_s2)
+    three       = AND4(not_taken, QN(count[2]), INV(QN(count[1])), odd)
+    room_next   = OR2(old room_next, three)
+
+Every other cell is locked while the new ones are legalized, and only the
+changed nets are routed again. ``signoff/aau_slice.toml`` compares the
+final database with ``6_4_eco.odb`` (``[frozen]``: ports, clock tree, pins,
+pin order and outline) and the final netlist with a synthesis of the
+patched RTL (``make eco-synth-slice``).
+
+Rebuild of the frozen slice
+---------------------------
+
+The frozen slice was built again from ``rtl/`` at 8 threads (10 for the
+repair after routing) in build folder ``build_frozen``. Every stage gave the
+frozen figures again: 21,620 cells at synthesis, 22,947 and +88.6 ps at
+placement, -18.1 ps at SS and -60.1 ps of hold at FF after global routing,
+and detailed routing with no violation after eight passes, 12,506 and
+2,641 after the first two (6,678 s beside other runs). The repair after
+routing reproduced its record as well (179 new or resized cells, +20.2 ps
+at SS and +5.0 ps of hold at FF on its estimate, 353 nets to route again,
+then 2,701, 514, 391, 79 and 60 violations after its first passes).
+
+Each of those passes took 9 to 13 minutes, and the record of that repair
+shows about twenty more passes at four violations before it ended clean.
+It was still running at the end of the working session, so the writeback
+ECO has not yet run on the repaired database, and the slice has no new
+final database, views or sign-off run.
+
+The ECO stage was tried on the clock-tree database instead (a copy renamed
+as the stage's input, placement parasitics): the seven cells were placed
+within 0.8 um of their legal sites with every other cell locked, and the
+slack at every corner was unchanged (+23.9 ps at SS, +4.0 ps of hold at
+FF). That trial checks the script and the names it finds, not the logic;
+the logic is for sign-off's equivalence check with the synthesis of the
+patched RTL (21,264 cells), which has not run yet.

@@ -17,15 +17,44 @@ north strips, and the links on M7 over the slices.*
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is frozen
-(`74f849e`), and the outline is fixed from it at 322.434 x 230.310 um. The
-slice is routed at that outline with no router violation and has a GDS,
-its abstract, Liberty views and budget (`runs/slice_repair_after_routing.rst`,
-`dcc26f7`). Its whole sign-off run is `SIGNOFF OPEN`, with misses in slack
-(setup -145.3 ps at SS on six endpoints), clocks, electrical and IR.
+The design is **not signed off**. The RTL of both levels was frozen at
+`74f849e`, and the outline is fixed from it at 322.434 x 230.310 um. Three
+faults found in the laid-out design were repaired after the freeze. In the
+top, the egress send and the ingress credit stop on the edge that asserts
+the pin reset, so the egress bus is zero whenever its valid is low
+(`667f7b6`), and a `COUNTER` or `LIMIT` access goes past the append unit's
+stages, so it never waits for room in the result queue (`c6990b4`). In the
+slice, the writeback room flag counts the line read actually taken, so four
+writebacks can wait for their acknowledgement. That repair is an ECO:
+`rtl/` keeps the slice's frozen text, `eco/aau_slice_writeback_room.patch`
+holds the change, `make eco-rtl` applies it to the copy in `build/eco/rtl`
+that the benches and the slice's sign-off read, and stage `6_5_eco_rtl`
+(`flow/eco_writeback_room.tcl`) adds its seven cells to the repaired slice
+(`runs/slice_writeback_eco.rst`). A new layout of the repaired slice
+netlist overflowed by 9,638 at global routing, against 94 for the frozen
+netlist. The bench checks all three repairs and fails on the RTL before
+them. The shift SDCs of both levels now hold the scan registers' enable
+pins rather than `scan_en`, so every register is timed in shift mode, and
+the flat-timing verdict fails on any unconstrained endpoint
+(`runs/shift_constraints.rst`, `8ecab0a`).
+
+No layout of the repaired design has been signed off yet. The frozen slice
+was rebuilt on this flow to its routing with no router violation, as
+before, and its repair after routing (stage `6_4_eco`) was still in its
+detailed routing's tail at the end of the working session, so the
+writeback ECO and the slice's new sign-off run have not run. The top's
+eighth pass, with the repaired RTL and link guides moved clear of the M7
+straps, was started on views of the routed slice before its repair
+(`runs/top_eighth_pass.rst`). The figures below still come from the runs
+before the repairs: the slice's repair run (`dcc26f7`) and the top's seventh
+pass.
+
+The slice's last whole sign-off run is `SIGNOFF OPEN`, with misses in
+slack (setup -145.3 ps at SS on six endpoints), clocks, electrical and IR
+(`runs/slice_repair_after_routing.rst`, `dcc26f7`).
 
 The top's seventh pass (`runs/top_seventh_pass.rst`, flow `e16d26e`,
-routing `9370748`) is the current one. It has the fourth pass's 80 um
+routing `9370748`) is its last complete one. It has the fourth pass's 80 um
 feedthrough band, the fifth pass's M8 and M9 grid (pairs of 2 um straps
 every 10 um, bumps on a 30 um grid) and its clock feed for the five
 registers beside the east pins, and the north feedthrough station aimed
@@ -35,37 +64,29 @@ finds seven, and sent 426 of the 1,086 link nets through the east margin
 or the column; `flow/top_link_guides.tcl` gives those nets a straight M7
 column of their own before detailed routing. Detailed routing then
 converged to 114 violations in ten passes (the fifth pass 2,912), and the
-repair after routing left 107. On the final stage's own extraction setup
-is -55.9 ps at SS, hold -1.6 ps at SS and -3.5 ps at FF, and 128 pins are
-over the slew limit (95 on links) against the fourth pass's 298. Its
-whole sign-off run passes 21 checks, and its drop items meet the top's IR
-share (1.74% on VDD, 1.60% on VSS; the check failed only on its stale
-pending row, now removed), as do the east outputs' setup and clock slew. It
-leaves open setup -55.9 ps at SS on 29 endpoints, hold -0.5 ps at FF on
-one, port skew (81 ps at SS, 60 ps at TT, met at FF), slew on 128 pins,
-the router's leftovers with 20 shorts in LVS and 10 DRC markers of
-M6.AUX.3 at the slices' east edge, and levels. All are in
-`signoff/pending`.
+repair after routing left 107. Its whole sign-off run passes 21 checks,
+and its drop items meet the top's IR share (1.74% on VDD, 1.60% on VSS),
+as do the east outputs' setup and clock slew. It leaves open setup
+-55.9 ps at SS on 29 endpoints, hold -0.5 ps at FF on one, port skew
+(81 ps at SS, 60 ps at TT, met at FF), slew on 128 pins, the router's
+leftovers with 20 shorts in LVS and 10 DRC markers of M6.AUX.3 at the
+slices' east edge, and levels. All are in `signoff/pending`.
 
 The fourth pass (`runs/top_fourth_pass.rst`, `f404530`) has the earlier
-whole sign-off run: 21 checks pass, and setup -50.4 ps at SS, output
-setup -64.5 ps, hold -3.4 ps at FF, port skew 294 ps, slew on 298 link
-pins, 25 router violations with the supply short they make in LVS, and IR
-5.87% are open. The fifth and sixth passes widened the band to 150 um and
-did not route (2,912 and over 7,500 violations, `runs/top_fifth_pass.rst`,
-`runs/top_sixth_pass.rst`). The figures below name the run and the commit
-that gave them.
+whole sign-off run. The fifth and sixth passes widened the band to 150 um
+and did not route (`runs/top_fifth_pass.rst`, `runs/top_sixth_pass.rst`).
+The figures below name the run and the commit that gave them.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, slice | 1.0 GHz at SS | routed, without repair: -57.0 ps at SS (TNS -296.9 ps); after the repair after routing: -145.3 ps on 6 endpoints (TNS -420.3 ps) | `runs/slice_repair_after_routing.rst`, `dcc26f7` |
 | core clock, top | 1.0 GHz at SS | seventh pass, final data (sign-off): setup -55.9 ps at SS on 29 endpoints (TNS -750.7 ps), output setup met | `runs/top_seventh_pass.rst`, `9370748` |
 | hold | met at SS and FF | slice: -13.3 ps at FF on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top seventh pass, final data (sign-off): -0.5 ps at FF on one endpoint in both modes | `runs/top_seventh_pass.rst`, `9370748` |
-| throughput | at least 3,900 results per 1,000 cycles | 4,000 | workload run, `9c22384` |
-| hit latency | at most 12 cycles | 9 | workload run, `9c22384` |
-| feedthrough | exactly two cycles | every beat two cycles later, across core resets | feedthrough run, `9c22384` |
+| throughput | at least 3,900 results per 1,000 cycles | 4,000 | workload run, `dc48c03` |
+| hit latency | at most 12 cycles | 9 | workload run, `dc48c03` |
+| feedthrough | exactly two cycles | every beat two cycles later, across core resets | feedthrough run, `dc48c03` |
 | slice size | about 22,000 cells, `MISS_ENTRIES` 8 to 24 | 21,620 at synthesis, `MISS_ENTRIES` = 16 | `runs/slice_sizing.rst` |
-| top size | at most 48,000 cells (1.5 times 32,000) | 44,893 at synthesis | `runs/frozen_back_end.rst` |
+| top size | at most 48,000 cells (1.5 times 32,000) | 45,340 at synthesis of the repaired RTL (44,893 at the freeze) | `runs/top_eighth_pass.rst`, `c6990b4` |
 | scan | full scan, chains of at most 800 | slice 8 chains of 565 and 566; top 17 `core_clk` chains of 767 or 768 and one `fab_clk` chain of 98; all 50 chains shifted in simulation through the final netlists of the top's fourth pass and the routed slice | `sim/README.rst`, `runs/top_fourth_pass.rst` |
 | SLVT share | at most 25% at each level | slice 1.1%, top 3.0% of cells (final data, `flow/check_targets.py`) | `runs/top_fourth_pass.rst`, `f404530` |
 | outline | 1.4:1 from 53% slice utilization at RTL freeze | 322.434 x 230.310 um (74,260 um2), 1.400:1; slice placed at 53.1% | `doc/plan.rst`, `runs/frozen_back_end.rst` |
@@ -73,32 +94,35 @@ that gave them.
 | layers | slice M1 to M6, top to M7, M8 and M9 for power | slice routed on M2 to M6 with no router violation; top routed on M2 to M7, 107 router violations left (seventh pass) | `runs/slice_repair_after_routing.rst`, `runs/top_seventh_pass.rst` |
 | static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 1.20% on VDD, 1.06% on VSS; top 1.74% on VDD, 1.60% on VSS with each slice's own power (seventh pass, sign-off); 2.94% in all on VDD | `runs/slice_repair_after_routing.rst`, `runs/top_seventh_pass.rst` |
 | four-state reset check | no control output unknown after reset | final netlists of the top's fourth pass and the routed slice pass both reset orders | `runs/top_fourth_pass.rst`, `f404530` |
-| coverage | at least 90% of lines and branches | top 99.73% and 99.47%, slice 100% and 99.69%, in CI | `make ci` |
+| coverage | at least 90% of lines and branches | top 99.74% and 99.52%, slice 100% and 99.72%, in CI | `runs/mutants.rst`, `dc48c03` |
 | flat timing | both corners, no budget relaxed | fourth pass with the routed slice: setup -136.3 ps at SS on 32 endpoints inside the slices (the slice's own miss), hold -13.5 ps at FF on 14 east outputs; shift mode at SS passes (fails) | `runs/top_fourth_pass.rst`, `f404530` |
 | sign-off | `SIGNOFF PASS` at both levels | slice (`dcc26f7`): `SIGNOFF OPEN`, 23 checks pass, misses in slack, clocks, electrical and IR (`runs/slice_repair_after_routing.rst`); top seventh pass, whole run: `SIGNOFF FAIL`, 21 checks pass (equivalence, gate-level bench, mutants and sdc among them), its IR drop items pass (the check failed only on its stale pending row, now removed), failed DRC (10 M6.AUX.3 markers), open routing, LVS, slack, clocks, electrical and levels, all in `signoff/pending` | `runs/top_seventh_pass.rst`, `9370748` |
 
 Closed: the specification and plan (`doc/`), the Murphi models of the
 ordering protocol and the slice pipeline, the reference model and its
-directed cases, the RTL of both levels at full size and its freeze, the
-testbench's eleven runs, mutants and coverage of both levels, the outline at
-RTL freeze, the slice's flow to GDS and views at that outline, the top's
-flow to GDS with a whole sign-off run, the scan shift of every chain and the
-four-state check on final netlists, and the flat timing and rebuild
-scripts.
+directed cases, the RTL of both levels at full size, its freeze and the
+three repairs after it, the testbench's eleven runs with checks of those
+repairs, mutants and coverage of both levels, the outline at RTL freeze,
+the slice's flow to GDS and views at that outline, the top's flow to GDS
+with a whole sign-off run, the shift SDCs that time every register, the
+scan shift of every chain and the four-state check on final netlists, and
+the flat timing and rebuild scripts.
 
-Open: at the top, the 107 router violations of the seventh pass (link
-wires beside the M7 supply straps, where the link guides' columns are
-placed without regard to the straps, and the slices' east edge), the links'
-slew (95 pins), setup at SS (-55.9 ps), hold at FF (-3.5 ps), port skew and
-IR drop, each with its sign-off figure in `signoff/pending`; the cause
-inside the global router of its M7 count over the slices; the slice's
-setup on six endpoints (the detoured wire of a new hold buffer), hold on
-three, slew at four to six pins, port skew and its IR share; flat timing,
-which fails on the slice's setup miss; and `make signoff` from a clean
-build folder, which takes longer than a working session (the slice about
-two hours, the top about four). The
-directed cases that the reference model computes (`tests/cases/model_*`)
-are checked by its own tests but not read by the testbench.
+Open: a layout and sign-off of the repaired design at both levels, with
+flat timing. The slice's repair after routing took over an hour of
+detailed routing passes at a few violations, and the writeback ECO runs
+after it. At the top, the seventh pass's 107 router violations (link wires
+beside the M7 supply straps and at the slices' east edge), the links'
+slew (95 pins), setup at SS (-55.9 ps), hold at FF (-3.5 ps) and port
+skew, each with its sign-off figure in `signoff/pending`; the cause inside
+the global router of its M7 count over the slices; the slice's setup on
+six endpoints (the detoured wire of a new hold buffer), hold on three,
+slew at four to six pins, port skew and its IR share; flat timing, which
+fails on the slice's setup miss; and `make signoff` from a clean build
+folder, which takes longer than a working session (the slice about three
+hours, the top about four). The directed cases that the reference model
+computes (`tests/cases/model_*`) are checked by its own tests but not read
+by the testbench.
 
 ## Using the repository
 
@@ -109,6 +133,7 @@ are checked by its own tests but not read by the testbench.
 | `make abstract-slice` | the slice's abstract LEF and Liberty views for the top |
 | `make place-top` | top synthesis, floorplan, scan swap, power grid, placement and chains |
 | `make cts-slice`, `make route-slice`, `make views-slice` | the slice's clock tree, routing, and its GDS and views |
+| `make eco-rtl`, `make eco-synth-slice`, `make eco-rtl-slice` | the RTL copy with the patches of `eco/` applied, its synthesis for the equivalence check, and the writeback ECO on the repaired slice |
 | `make cts-top`, `make route-top`, `make eco-top`, `make final-top` | the top's clock tree, routing, repair after routing and GDS |
 | `make flat-timing` | timing across both levels' final netlists and parasitics, both modes at SS and FF |
 | `make signoff` | every level rebuilt to GDS, the sign-off command on each, and the project's own checks |
