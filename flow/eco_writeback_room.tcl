@@ -118,18 +118,16 @@ if {[catch {check_placement -verbose -report_file $out_dir/reports/6_5_placement
   lappend flow_failures "check_placement: $message"
 }
 
-# Estimate the changed nets, whose extracted parasitics no longer hold
-est::set_parasitics_src placement
+# Destroy the wires of every changed net and route those nets again. The
+# slack is reported on the extraction after routing; estimating the changed
+# nets of a database read from SPEF crashes the estimator here.
 set rerouted {}
 foreach net [$block getNets] {
   set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} continue
   if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
   lappend rerouted $name
-  est::estimate_parasitic_net [get_nets $name]
 }
-write_corner_slacks $out_dir/reports/6_5_slack.txt eco_rtl_legalized
-
-# Destroy the wires of every changed net and route those nets again
 foreach name $rerouted {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {

@@ -492,6 +492,16 @@ results are in the records.
      - 
      - 107
      - 72,618
+   * - :doc:`top_eighth_pass` (global route, provisional slice views)
+     - aau_top
+     - ``2af7895``
+     - tree stage, global route and its repair, repaired RTL
+     - -53.9 (SS)
+     - -183.6
+     - +12.1 (SS), +5.0 (FF)
+     - 24
+     - not run
+     - 70,425, 65.6%
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`, and the shift-mode constraints in :doc:`shift_constraints`.
