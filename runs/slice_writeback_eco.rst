@@ -79,11 +79,29 @@ routing reproduced its record as well (179 new or resized cells, +20.2 ps
 at SS and +5.0 ps of hold at FF on its estimate, 353 nets to route again,
 then 2,701, 514, 391, 79 and 60 violations after its first passes).
 
-Each of those passes took 9 to 13 minutes, and the record of that repair
-shows about twenty more passes at four violations before it ended clean.
-It was still running at the end of the working session, so the writeback
-ECO has not yet run on the repaired database, and the slice has no new
-final database, views or sign-off run.
+Its first passes took 9 to 13 minutes each, and it stayed at four or five
+violations for about twenty passes of 1 to 3 minutes before it ended clean
+after 30 passes, with the recorded figures (-145.3 ps at SS on six
+endpoints, +18.0 ps of hold at SS and -13.3 ps at FF, no router
+violation).
+
+The writeback ECO stage then ran on that database at 4 threads. Its first
+run stopped with a segmentation fault in ``est::estimate_parasitic_net``,
+which the stage called to estimate the changed nets in a session that had
+read SPEF and made no estimate before; the stage now reports slack only on
+the extraction after routing. The second run also counted the supply nets
+among the changed nets (the new cells' supply pins), and was stopped before
+routing; supply nets are now skipped. The third run placed the seven cells
+and routed 16 changed nets again::
+
+    eco_rtl: writeback_room_reg/D now on eco_wb_room_y, from net7960 and seven new cells
+    eco_rtl: 16 nets to route again: _00760_ _00852_ _00987_ _01017_ _01542_ _01688_ _09315_ net1749 net7960 eco_wb_not_taken_y ...
+    [INFO DRT-0199]   Number of violations = 128.
+
+Its detailed routing left 128 violations after the first pass, which runs
+over the whole slice, and was still in its passes at the end of the working
+session. The slice therefore has no new final database, views or sign-off
+run yet.
 
 The ECO stage was tried on the clock-tree database instead (a copy renamed
 as the stage's input, placement parasitics): the seven cells were placed

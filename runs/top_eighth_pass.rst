@@ -49,3 +49,13 @@ router's guides::
 
     link_guides: 80 M7 straps kept clear
     link_guides: 436 link nets given an M7 column of their own, 241 of them moved clear of a strap, 650 left to the global router's guides
+
+Detailed routing
+----------------
+
+Detailed routing was started on this database at 8 threads with ten
+passes at most, beside the slice's ECO stage, to see the link guides at
+work. Half-way through its first pass it stood at 36,997 violations (the
+seventh pass had 63,466 after its whole first pass); the end of the working
+session stopped it. Since the views are provisional, the pass is to be run
+again from its floorplan on the slice's final views.

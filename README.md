@@ -39,10 +39,11 @@ the flat-timing verdict fails on any unconstrained endpoint
 (`runs/shift_constraints.rst`, `8ecab0a`).
 
 No layout of the repaired design has been signed off yet. The frozen slice
-was rebuilt on this flow to its routing with no router violation, as
-before, and its repair after routing (stage `6_4_eco`) was still in its
-detailed routing's tail at the end of the working session, so the
-writeback ECO and the slice's new sign-off run have not run. The top's
+was rebuilt on this flow and gave its recorded figures again, through its
+repair after routing (`6_4_eco`, 30 detailed-routing passes). The writeback
+ECO stage was routing its 16 changed nets at the end of the working
+session (128 violations after its first pass), so the slice has no new
+final database, views or sign-off run. The top's
 eighth pass, with the repaired RTL and link guides moved clear of the M7
 straps, was started on views of the routed slice before its repair
 (`runs/top_eighth_pass.rst`). The figures below still come from the runs
