@@ -101,6 +101,28 @@ $room_data connect $new_room
 global_connect
 puts "eco_rtl: writeback_room_reg/D now on [$new_room getName], from [$old_room getName] and seven new cells"
 
+# Delay the new term at the register. The writeback counter's registers are
+# clocked about 150 ps before the room register at FF, so the new cells alone
+# missed hold by 81 ps there after routing. New nets carry no parasitics
+# here, which reads their hold slack low and their setup slack high, so
+# setup must keep 100 ps.
+set hold_cell HB4xp67_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+set room_pin [get_pins writeback_room_reg/D]
+set hold_location [list [expr {$room_x / double($dbu)}] [expr {$room_y / double($dbu)}]]
+unset_dont_use $hold_cell
+set hold_buffers 0
+while {$hold_buffers < 4 && [get_property $room_pin slack_min] < 5 && [get_property $room_pin slack_max] > 100} {
+  insert_buffer -buffer_cell $hold_cell -load_pins $room_pin -location $hold_location -buffer_name eco_wb_hold_$hold_buffers
+  incr hold_buffers
+}
+set_dont_use $hold_cell
+puts [format "eco_rtl: %d delay cells at writeback_room_reg/D, hold slack %.1f ps, setup slack %.1f ps before routing" \
+  $hold_buffers [get_property $room_pin slack_min] [get_property $room_pin slack_max]]
+if {[get_property $room_pin slack_min] < 5} {
+  lappend flow_failures "writeback_room_reg/D keeps a hold slack under 5 ps before routing"
+}
+
 # Legalize the new cells alone. Every other cell is locked, so that its pins
 # stay under the wires that the router left.
 set locked {}
