@@ -5,8 +5,9 @@
 # to
 #   room = count + line_read_in_s2 + line_read_taken < 4
 # that is, the old flag OR (no line read taken AND count + line_read_in_s2
-# = 3). This stage adds that term to the routed slice with seven cells, so
-# that the rest of the layout stays as the frozen flow built it.
+# = 3), and the new term is cleared in reset as the old flag is. This stage
+# adds that term to the routed slice with seven cells, so that the rest of
+# the layout stays as the frozen flow built it.
 set corners {slow typical fast}
 source flow/corners.tcl
 source flow/checks.tcl
@@ -52,6 +53,53 @@ foreach bit {0 1 2} {
   lappend count_n [[register_pin "u_writeback_buffer.count\\\[$bit\\\]_reg" QN] getNet]
 }
 
+# Find the reset term of the old flag. Its net enters the first gate behind
+# the flag's hold buffers, and goes back through buffers and an odd number
+# of inverters to reset_n_reg.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc buffer_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|HB|INV)} $master]} {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+set gate [net_driver $old_room]
+while {[buffer_input [$gate getInst]] ne "NULL"} {
+  set gate [net_driver [[buffer_input [$gate getInst]] getNet]]
+}
+set reset_term NULL
+foreach iterm [[$gate getInst] getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  set inversions 0
+  set driver [net_driver [$iterm getNet]]
+  while {$driver ne "NULL" && [buffer_input [$driver getInst]] ne "NULL"} {
+    if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+      incr inversions
+    }
+    set driver [net_driver [[buffer_input [$driver getInst]] getNet]]
+  }
+  if {$driver ne "NULL" && [[$driver getInst] getName] eq "reset_n_reg" && $inversions % 2 == 1} {
+    set reset_term [$iterm getNet]
+  }
+}
+if {$reset_term eq "NULL"} {
+  error "eco_rtl: no reset term at [[$gate getInst] getName]"
+}
+puts "eco_rtl: reset term [$reset_term getName] at [[$gate getInst] getName]"
+
 # Note every net's pins and every cell before the change
 proc net_signature {net} {
   set pins {}
@@ -95,11 +143,11 @@ set line_in_s2 [eco_cell NOR2xp33_ASAP7_75t_L eco_wb_line_in_s2 [list A $s2_vali
 set odd [eco_cell XNOR2xp5_ASAP7_75t_L eco_wb_odd [list A [lindex $count_n 0] B $line_in_s2]]
 set count1 [eco_cell INVx1_ASAP7_75t_L eco_wb_count1 [list A [lindex $count_n 1]]]
 set three [eco_cell AND4x1_ASAP7_75t_L eco_wb_three [list A $not_taken B [lindex $count_n 2] C $count1 D $odd]]
-set new_room [eco_cell OR2x2_ASAP7_75t_L eco_wb_room [list A $old_room B $three]]
+set new_room [eco_cell AO21x2_ASAP7_75t_L eco_wb_room [list A1 $three A2 $reset_term B $old_room]]
 $room_data disconnect
 $room_data connect $new_room
 global_connect
-puts "eco_rtl: writeback_room_reg/D now on [$new_room getName], from [$old_room getName] and seven new cells"
+puts "eco_rtl: writeback_room_reg/D now on [$new_room getName], from [$old_room getName] and seven new cells, cleared in reset by [$reset_term getName]"
 
 # Delay the new term at the register. The writeback counter's registers are
 # clocked about 150 ps before the room register at FF, so the new cells alone

@@ -50,15 +50,15 @@ repaired database (``6_4_eco.odb``). ``rtl/`` keeps the frozen text, and
 the slice's sign-off read. Stage ``6_5_eco_rtl``
 (``flow/eco_writeback_room.tcl``) adds the new term with seven cells. The
 new flag is the old one OR (no line read taken AND count plus the line read
-in S2 = 3). Synthesis encodes the S2 kind one hot (bit 0 a capture, bit 3 a
-flush), so the D pins of those two bits carry the line read taken, and
+in S2 = 3), and like the old one it is cleared in reset. Synthesis encodes the S2 kind one hot (bit 0 a capture, bit 3 a
+flush, as its FSM recoding reports), so the D pins of those two bits carry the line read taken, and
 their outputs and ``s2_valid`` give the line read in S2::
 
     not_taken   = NOR2(D(s2_kind[0]), D(s2_kind[3]))
     line_in_s2  = NOR2(QN(s2_valid), AND2(QN(s2_kind[0]), QN(s2_kind[3])))
     odd         = XNOR2(QN(count[0]), line_in_s2)
     three       = AND4(not_taken, QN(count[2]), INV(QN(count[1])), odd)
-    room_next   = OR2(old room_next, three)
+    room_next   = AO21(three, reset_n, old room_next)
 
 Every other cell is locked while the new ones are legalized, and only the
 changed nets are routed again. ``signoff/aau_slice.toml`` compares the
@@ -99,9 +99,50 @@ and routed 16 changed nets again::
     [INFO DRT-0199]   Number of violations = 128.
 
 Its detailed routing left 128 violations after the first pass, which runs
-over the whole slice, and was still in its passes at the end of the working
-session. The slice therefore has no new final database, views or sign-off
-run yet.
+over the whole slice, and ended clean after its passes (59 minutes at
+6 threads). The extracted result kept setup, but missed hold at every
+corner::
+
+    eco_rtl_after slow setup wns -145.1 ps tns -421.7 ps hold wns -23.2 ps
+    eco_rtl_after typical setup wns 144.0 ps tns 0.0 ps hold wns -58.8 ps
+    eco_rtl_after fast setup wns 205.4 ps tns 0.0 ps hold wns -80.9 ps
+
+The failing path is the new term's shortest one, from
+``u_writeback_buffer.count[1]_reg`` through the inverter, the AND4 and the
+OR2 to ``writeback_room_reg/D``: 74 ps of data against 155 ps of clock
+skew at FF (the counter's registers at 181 ps, the room register at
+336 ps). The old term reached the register through hold buffers that the
+frozen flow had put on it. The stage now puts delay cells
+(``HB4xp67``) at the register's D pin before it legalizes the new cells,
+one at a time while the pin's hold slack is under 5 ps and its setup slack
+over 100 ps. The new nets carry no parasitics at that point, which reads
+their hold low and their setup high. Three cells were placed::
+
+    eco_rtl: 3 delay cells at writeback_room_reg/D, hold slack 8.6 ps, setup slack 126.0 ps before routing
+    eco_rtl: 19 nets to route again: ...
+
+That run routed clean in four passes (3,333 s for the stage at 6 threads)
+and gave back the repaired slice's figures (-145.2 ps at SS, hold +17.8 ps
+at SS and -13.3 ps at FF, the last on the three scan-in endpoints of the
+frozen slice), with +101.4 ps of setup and +23.2 ps of hold at FF through
+the new cell. Its sign-off run then failed equivalence on the one register
+that the ECO changes::
+
+    FAIL  equiv        5 of 6 items passed, 212 s
+            fail registers: 1 of 4527 registers' next states differ from the synthesised netlist: writeback_room_reg
+
+The patched RTL clears the flag in reset, and the old term carries that
+reset (``AND3`` of the buffered ``reset_n``, ``!count[2]`` and the rest),
+but the new term did not. A small proof in Yosys of the two expressions
+over the registers' outputs (``sat -prove`` on a miter of the RTL's
+expression and the cells' expressions, outside the repository) found the
+same difference, with ``reset_n`` low, and none once the new term is
+gated by the reset. The stage now finds the old term's reset input, going
+back from the flag's first gate through buffers and an odd number of
+inverters to ``reset_n_reg``, and the last cell is an ``AO21``:
+``room_next = old OR (three AND reset_n)``. It stops with an error when no
+such input is found, which was seen on a copy of the search looking for a
+register name that does not exist.
 
 The ECO stage was tried on the clock-tree database instead (a copy renamed
 as the stage's input, placement parasitics): the seven cells were placed
