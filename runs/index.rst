@@ -222,6 +222,26 @@ results are in the records.
      - 94 (first route)
      - 0 router violations
      - 22,947 at placement, 53.1%
+   * - :doc:`slice_writeback_eco` (ECO stage, first routed run)
+     - aau_slice
+     - ``0b43a23``
+     - ECO routed, sign-off: equivalence failed on ``writeback_room_reg``
+     - -145.1 (SS)
+     - -421.7
+     - -80.9 (FF)
+     - not run
+     - 0 router violations
+     - 7 new cells
+   * - :doc:`slice_writeback_eco` (ECO stage with reset term and delay cells)
+     - aau_slice
+     - ``3c5fc0b``
+     - final data and views, sign-off ``SIGNOFF OPEN`` (24 passed, equivalence passes)
+     - -143.6 (SS)
+     - -412.1
+     - -13.3 (FF)
+     - not run
+     - 0 router violations
+     - 7 new cells and 3 delay cells, 20,523 cells at sign-off
    * - :doc:`top_full_pass` (trial: density 0.55, port branches fed early)
      - aau_top
      - ``5c0045b``
@@ -502,6 +522,16 @@ results are in the records.
      - 24
      - not run
      - 70,425, 65.6%
+   * - :doc:`top_ninth_pass` (global route, repaired slice's views)
+     - aau_top
+     - ``3c5fc0b``
+     - tree stage, global route and its repair, repaired RTL
+     - -48.3 (SS)
+     - -331.1
+     - +6.5 (SS), +5.0 (FF)
+     - 18
+     - not run
+     - 70,509, 65.6%
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`, and the shift-mode constraints in :doc:`shift_constraints`.

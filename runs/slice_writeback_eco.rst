@@ -144,10 +144,56 @@ inverters to ``reset_n_reg``, and the last cell is an ``AO21``:
 such input is found, which was seen on a copy of the search looking for a
 register name that does not exist.
 
+The third routed run (``3c5fc0b``, 14 threads, 2,351 s) placed the cells
+and rerouted 20 nets, its detailed routing went 168, 113, 100, 6, 6 and
+0 violations, and the slice came out with its repaired figures again::
+
+    eco_rtl: reset term net2249 at _35850_
+    eco_rtl: 3 delay cells at writeback_room_reg/D, hold slack 10.0 ps, setup slack 123.2 ps before routing
+    eco_rtl_after slow setup wns -143.6 ps tns -412.1 ps hold wns 17.7 ps
+    eco_rtl_after typical setup wns 144.0 ps tns 0.0 ps hold wns 9.6 ps
+    eco_rtl_after fast setup wns 205.3 ps tns 0.0 ps hold wns -13.3 ps
+
+Through the new cell the setup slack is +103.9 ps at SS and the hold slack
++26.4 ps at FF. The final stage and the views followed (insertion delay
+300.4 ps at SS, 197.8 ps at FF, the abstract unchanged), and the scan
+shift through the final netlist's eight chains passes (``make
+scan-shift``).
+
+Sign-off
+--------
+
+``signoff run signoff/aau_slice.toml --record -j 3`` on the final data
+(36 minutes beside the top's detailed routing)::
+
+    PASS  equiv        6 of 6 items passed, 126 s
+    PASS  frozen       5 of 5 items passed, 136 s
+    OPEN  slack        33 of 36 items passed, 907 s
+            fail setup/func/SS: -0.14363 ns (at least 0), s2_kind[1]_reg/QN to token_active_reg/D; 6 of 9449 endpoints miss, by 0.4121 ns in all
+            fail hold/func/FF: -0.01334 ns (at least 0), u_reservation_walker.position[2]_reg/QN to u_input_buffer.head_stored_reg/SI; 3 of 9449 endpoints miss
+    OPEN  ir           0 of 2 items passed, 1213 s
+    SIGNOFF OPEN aau_slice (not signed off): 24 passed; open: ir, slack, clocks, electrical; not applicable: antenna, rebuilt, levels, goals, faults, record
+
+The equivalence check proves the final netlist against the synthesis of the
+patched RTL, and the frozen check finds the ports, clock tree, pins, pin
+order and outline of ``6_4_eco.odb`` kept. The bench, gate-level runs,
+mutants, coverage, DRC and LVS pass. What stays open is the frozen slice's
+own misses, with the same figures as before the ECO to within 2 ps: setup
+-143.6 ps at SS on six endpoints, hold -13.3 ps at FF on three scan-in
+endpoints, port skew 126.4 ps at SS on three port registers, four to six
+pins over the slew limit, and static drop 1.20% on VDD against the
+slice's 1.0% share.
+
 The ECO stage was tried on the clock-tree database instead (a copy renamed
 as the stage's input, placement parasitics): the seven cells were placed
 within 0.8 um of their legal sites with every other cell locked, and the
 slack at every corner was unchanged (+23.9 ps at SS, +4.0 ps of hold at
-FF). That trial checks the script and the names it finds, not the logic;
-the logic is for sign-off's equivalence check with the synthesis of the
-patched RTL (21,264 cells), which has not run yet.
+FF). That trial checks the script and the names it finds, not the logic,
+which is left to sign-off's equivalence check with the synthesis of the
+patched RTL (21,264 cells): it failed on the first routed run and passes
+on the third.
+
+.. image:: img/slice_writeback_eco_final.png
+
+*The slice's final data after the writeback ECO (the flow's own picture,
+``reports/6_final.png``, scaled down).*

@@ -38,21 +38,26 @@ pins rather than `scan_en`, so every register is timed in shift mode, and
 the flat-timing verdict fails on any unconstrained endpoint
 (`runs/shift_constraints.rst`, `8ecab0a`).
 
-No layout of the repaired design has been signed off yet. The frozen slice
-was rebuilt on this flow and gave its recorded figures again, through its
-repair after routing (`6_4_eco`, 30 detailed-routing passes). The writeback
-ECO stage was routing its 16 changed nets at the end of the working
-session (128 violations after its first pass), so the slice has no new
-final database, views or sign-off run. The top's
-eighth pass, with the repaired RTL and link guides moved clear of the M7
-straps, was started on views of the routed slice before its repair
-(`runs/top_eighth_pass.rst`). The figures below still come from the runs
-before the repairs: the slice's repair run (`dcc26f7`) and the top's seventh
-pass.
+The slice's writeback ECO is laid out and judged
+(`runs/slice_writeback_eco.rst`, `3c5fc0b`). Its stage adds the new term
+with seven cells and three delay cells on the frozen slice's repaired
+database and routes 20 nets again with no router violation. Sign-off's
+equivalence check proves the final netlist against the synthesis of the
+patched RTL, and its frozen check finds the ports, tree, pins and outline
+kept. The slice's run is `SIGNOFF OPEN` with 24 checks passed. What stays
+open is the frozen slice's own misses, to within 2 ps of their earlier
+figures (setup -143.6 ps at SS on six endpoints, hold -13.3 ps at FF on
+three scan-in endpoints, port skew, slew at four to six pins and its IR
+share). An earlier routed run of the ECO missed hold by 80.9 ps at FF and
+failed equivalence, because its new term was not cleared in reset; both
+are repaired in the stage.
 
-The slice's last whole sign-off run is `SIGNOFF OPEN`, with misses in
-slack (setup -145.3 ps at SS on six endpoints), clocks, electrical and IR
-(`runs/slice_repair_after_routing.rst`, `dcc26f7`).
+The top's ninth pass runs on the repaired RTL with views of the repaired
+slice (`runs/top_ninth_pass.rst`). Up to global routing it gives
+overflow 18 and -48.3 ps at SS (TNS -331.1 ps) with hold met at both
+corners. Its detailed routing, repair, final data and sign-off had not
+ended when these figures were written, so the top's figures below still
+come from its seventh pass.
 
 The top's seventh pass (`runs/top_seventh_pass.rst`, flow `e16d26e`,
 routing `9370748`) is its last complete one. It has the fourth pass's 80 um
@@ -80,9 +85,9 @@ The figures below name the run and the commit that gave them.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, slice | 1.0 GHz at SS | routed, without repair: -57.0 ps at SS (TNS -296.9 ps); after the repair after routing: -145.3 ps on 6 endpoints (TNS -420.3 ps) | `runs/slice_repair_after_routing.rst`, `dcc26f7` |
+| core clock, slice | 1.0 GHz at SS | routed, without repair: -57.0 ps at SS (TNS -296.9 ps); after the repair after routing and the writeback ECO (sign-off): -143.6 ps on 6 endpoints (TNS -412.1 ps) | `runs/slice_writeback_eco.rst`, `3c5fc0b` |
 | core clock, top | 1.0 GHz at SS | seventh pass, final data (sign-off): setup -55.9 ps at SS on 29 endpoints (TNS -750.7 ps), output setup met | `runs/top_seventh_pass.rst`, `9370748` |
-| hold | met at SS and FF | slice: -13.3 ps at FF on 3 endpoints after the repair after routing (`runs/slice_repair_after_routing.rst`, `dcc26f7`); top seventh pass, final data (sign-off): -0.5 ps at FF on one endpoint in both modes | `runs/top_seventh_pass.rst`, `9370748` |
+| hold | met at SS and FF | slice: -13.3 ps at FF on 3 scan-in endpoints after the writeback ECO (sign-off, `runs/slice_writeback_eco.rst`, `3c5fc0b`); top seventh pass, final data (sign-off): -0.5 ps at FF on one endpoint in both modes | `runs/top_seventh_pass.rst`, `9370748` |
 | throughput | at least 3,900 results per 1,000 cycles | 4,000 | workload run, `dc48c03` |
 | hit latency | at most 12 cycles | 9 | workload run, `dc48c03` |
 | feedthrough | exactly two cycles | every beat two cycles later, across core resets | feedthrough run, `dc48c03` |
@@ -93,11 +98,11 @@ The figures below name the run and the commit that gave them.
 | outline | 1.4:1 from 53% slice utilization at RTL freeze | 322.434 x 230.310 um (74,260 um2), 1.400:1; slice placed at 53.1% | `doc/plan.rst`, `runs/frozen_back_end.rst` |
 | channels | at most 12 um | 4.572 um | `runs/frozen_back_end.rst` |
 | layers | slice M1 to M6, top to M7, M8 and M9 for power | slice routed on M2 to M6 with no router violation; top routed on M2 to M7, 107 router violations left (seventh pass) | `runs/slice_repair_after_routing.rst`, `runs/top_seventh_pass.rst` |
-| static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 1.20% on VDD, 1.06% on VSS; top 1.74% on VDD, 1.60% on VSS with each slice's own power (seventh pass, sign-off); 2.94% in all on VDD | `runs/slice_repair_after_routing.rst`, `runs/top_seventh_pass.rst` |
+| static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 1.20% on VDD, 1.06% on VSS (writeback ECO, `3c5fc0b`); top 1.74% on VDD, 1.60% on VSS with each slice's own power (seventh pass, sign-off); 2.94% in all on VDD | `runs/slice_repair_after_routing.rst`, `runs/top_seventh_pass.rst` |
 | four-state reset check | no control output unknown after reset | final netlists of the top's fourth pass and the routed slice pass both reset orders | `runs/top_fourth_pass.rst`, `f404530` |
 | coverage | at least 90% of lines and branches | top 99.74% and 99.52%, slice 100% and 99.72%, in CI | `runs/mutants.rst`, `dc48c03` |
 | flat timing | both corners, no budget relaxed | fourth pass with the routed slice: setup -136.3 ps at SS on 32 endpoints inside the slices (the slice's own miss), hold -13.5 ps at FF on 14 east outputs; shift mode at SS passes (fails) | `runs/top_fourth_pass.rst`, `f404530` |
-| sign-off | `SIGNOFF PASS` at both levels | slice (`dcc26f7`): `SIGNOFF OPEN`, 23 checks pass, misses in slack, clocks, electrical and IR (`runs/slice_repair_after_routing.rst`); top seventh pass, whole run: `SIGNOFF FAIL`, 21 checks pass (equivalence, gate-level bench, mutants and sdc among them), its IR drop items pass (the check failed only on its stale pending row, now removed), failed DRC (10 M6.AUX.3 markers), open routing, LVS, slack, clocks, electrical and levels, all in `signoff/pending` | `runs/top_seventh_pass.rst`, `9370748` |
+| sign-off | `SIGNOFF PASS` at both levels | slice with the writeback ECO (`3c5fc0b`): `SIGNOFF OPEN`, 24 checks pass (equivalence with the patched RTL and the frozen check among them), misses in slack, clocks, electrical and IR (`runs/slice_writeback_eco.rst`); top seventh pass, whole run: `SIGNOFF FAIL`, 21 checks pass (equivalence, gate-level bench, mutants and sdc among them), its IR drop items pass (the check failed only on its stale pending row, now removed), failed DRC (10 M6.AUX.3 markers), open routing, LVS, slack, clocks, electrical and levels, all in `signoff/pending` | `runs/top_seventh_pass.rst`, `9370748` |
 
 Closed: the specification and plan (`doc/`), the Murphi models of the
 ordering protocol and the slice pipeline, the reference model and its
@@ -109,19 +114,20 @@ with a whole sign-off run, the shift SDCs that time every register, the
 scan shift of every chain and the four-state check on final netlists, and
 the flat timing and rebuild scripts.
 
-Open: a layout and sign-off of the repaired design at both levels, with
-flat timing. The slice's repair after routing took over an hour of
-detailed routing passes at a few violations, and the writeback ECO runs
-after it. At the top, the seventh pass's 107 router violations (link wires
-beside the M7 supply straps and at the slices' east edge), the links'
-slew (95 pins), setup at SS (-55.9 ps), hold at FF (-3.5 ps) and port
-skew, each with its sign-off figure in `signoff/pending`; the cause inside
-the global router of its M7 count over the slices; the slice's setup on
-six endpoints (the detoured wire of a new hold buffer), hold on three,
-slew at four to six pins, port skew and its IR share; flat timing, which
-fails on the slice's setup miss; and `make signoff` from a clean build
-folder, which takes longer than a working session (the slice about three
-hours, the top about four). The directed cases that the reference model
+Open: the top's layout and sign-off on the repaired design, with flat
+timing across both levels. The slice's repair after routing took over an
+hour of detailed routing passes at a few violations, and every ECO stage
+after it routes the whole slice again (about 40 minutes at 14 threads). At
+the top, the seventh pass's 107 router violations (link wires beside the
+M7 supply straps and at the slices' east edge), the links' slew (95 pins),
+setup at SS (-55.9 ps), hold at FF (-3.5 ps) and port skew, each with its
+sign-off figure in `signoff/pending`; the cause inside the global router
+of its M7 count over the slices; the slice's setup on six endpoints (the
+detoured wire of a new hold buffer), hold on three, slew at four to six
+pins, port skew and its IR share; flat timing, which fails on the slice's
+setup miss; and `make signoff` from a clean build folder, which takes
+longer than a working session (the slice about four hours, the top about
+four). The directed cases that the reference model
 computes (`tests/cases/model_*`) are checked by its own tests but not read
 by the testbench.
 
