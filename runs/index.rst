@@ -525,12 +525,12 @@ results are in the records.
    * - :doc:`top_ninth_pass` (global route, repaired slice's views)
      - aau_top
      - ``3c5fc0b``
-     - tree stage, global route and its repair, repaired RTL
+     - global route and its repair; detailed route stopped in its second pass
      - -48.3 (SS)
      - -331.1
      - +6.5 (SS), +5.0 (FF)
      - 18
-     - not run
+     - 64,466 after the first pass
      - 70,509, 65.6%
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in

@@ -53,4 +53,23 @@ flow's make went back to the floorplan, because the top's stamps hold the
 slice views' content and the views had been written again; it was stopped
 during global placement, and detailed routing was started from the global
 route database with make told to keep that database (``-o``). It runs at
-10 threads.
+10 threads, with the slice's sign-off and a run of CI beside it for its
+first hour.
+
+Its first pass took 47 minutes (peak 36.2 GB) and left 64,466 violations,
+against 63,466 after the seventh pass's first pass. Its second pass stood
+at 32,309 at 80% after 34 minutes, when the working session had to end, so
+the pass has no routed database, repair, final data or sign-off run. The
+seventh pass had ten passes in 79 minutes at the same thread count; these
+passes are two to three times slower, and the cause was not looked into.
+
+Next
+----
+
+- Run detailed routing again from ``6_2_route_global.odb`` (make with
+  ``-o`` on it, since the top's floorplan stamp holds the slice views'
+  content), then the repair after routing, the final stage and sign-off
+  with the project's own checks (flat timing, scan shift of the top,
+  four-state check of the final netlists, ``flow/check_targets.py``).
+- Give the detailed router about 40 GB and the whole machine: at
+  10 threads its first pass peaks at 36 GB.

@@ -55,9 +55,10 @@ are repaired in the stage.
 The top's ninth pass runs on the repaired RTL with views of the repaired
 slice (`runs/top_ninth_pass.rst`). Up to global routing it gives
 overflow 18 and -48.3 ps at SS (TNS -331.1 ps) with hold met at both
-corners. Its detailed routing, repair, final data and sign-off had not
-ended when these figures were written, so the top's figures below still
-come from its seventh pass.
+corners. Its detailed routing was in its second pass (64,466 violations
+after the first) when the working session ended, so it has no repair,
+final data or sign-off run, and the top's figures below still come from
+its seventh pass.
 
 The top's seventh pass (`runs/top_seventh_pass.rst`, flow `e16d26e`,
 routing `9370748`) is its last complete one. It has the fourth pass's 80 um
