@@ -121,24 +121,27 @@ $(TOP)/6_2_route_global.odb: $(TOP)/6_2_route_global.stamp
 # Top fill and detailed routing
 route-top: $(TOP)/6_3_route_detail.odb
 
-# DROUTE_END_ITER, when set, bounds the router's passes
-DROUTE_END_ITER ?=
+# Index of the router's last pass in routing and in the repair after it.
+# At the top the later passes take minutes each for a tenth of what is left,
+# and the router's own limit of 64 passes would run for hours.
+ROUTE_END_ITER ?= 6
+ECO_END_ITER ?= 2
 
 $(TOP)/6_3_route_detail.stamp: $(TOP)/6_2_route_global.odb flow/top_route_detail.tcl flow/top_link_guides.tcl $(TOP_SESSION) FORCE
-	$(call stamp,DROUTE_END_ITER=$(DROUTE_END_ITER))
+	$(call stamp,DROUTE_END_ITER=$(ROUTE_END_ITER))
 
 $(TOP)/6_3_route_detail.odb: $(TOP)/6_3_route_detail.stamp
-	$(call run,$(TOP_ENV) DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/top_route_detail.tcl,6_3_route_detail)
+	$(call run,$(TOP_ENV) DROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/top_route_detail.tcl,6_3_route_detail)
 	@tail -1 $(TOP)/logs/6_3_route_detail.log
 
 # Top repair on the extracted routes, and routing of the changes
 eco-top: $(TOP)/6_4_eco.odb
 
 $(TOP)/6_4_eco.stamp: $(TOP)/6_3_route_detail.odb flow/eco.tcl flow/aau_top.sdc $(TOP_CORNER_SESSION) FORCE
-	$(call stamp,DROUTE_END_ITER=$(DROUTE_END_ITER))
+	$(call stamp,DROUTE_END_ITER=$(ECO_END_ITER))
 
 $(TOP)/6_4_eco.odb: $(TOP)/6_4_eco.stamp
-	$(call run,$(TOP_ENV) DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/eco.tcl,6_4_eco)
+	$(call run,$(TOP_ENV) DROUTE_END_ITER=$(ECO_END_ITER) $(OPENROAD) flow/eco.tcl,6_4_eco)
 	@cat $(TOP)/reports/6_4_slack.txt
 
 # Top final database, netlist and GDS

@@ -532,6 +532,26 @@ results are in the records.
      - 18
      - 64,466 after the first pass
      - 70,509, 65.6%
+   * - :doc:`top_ninth_pass` (detailed route)
+     - aau_top
+     - ``3c5fc0b``
+     - detailed routing with the link guides, stopped after 7 passes
+     - -87.3 (SS, extracted)
+     - -2,317.5
+     - +2.8 (SS), -3.2 (FF)
+     - 
+     - 1,008
+     - 70,509
+   * - :doc:`top_ninth_pass` (repair after routing, final)
+     - aau_top
+     - ``3c5fc0b``
+     - repair after routing (3 router passes) and final stage
+     - -65.5 (SS, extracted)
+     - -1,141.1
+     - +13.9 (SS), +4.9 (FF)
+     - 
+     - 1,244
+     - 70,611
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`, and the shift-mode constraints in :doc:`shift_constraints`.
