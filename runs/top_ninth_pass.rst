@@ -140,13 +140,84 @@ antenna nets               0                      0
    The ninth pass's final data (the flow's own picture, supply nets
    hidden).
 
+Sign-off
+--------
+
+``signoff run signoff/aau_top.toml --record -j 12`` on the final data,
+beside the project's own checks (flat timing two sessions at a time, the
+scan shift of all 50 chains, the four-state check)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 63 s
+    PASS  size         2 of 2 items passed, 64 s
+    PASS  structure    7 of 7 items passed, 128 s
+    PASS  grid         7 of 7 items passed, 131 s
+    PASS  design       14 of 14 items passed, 135 s
+    PASS  bench        15 of 15 items passed, 148 s
+    PASS  crossings    8 of 8 items passed, 200 s
+    PASS  coverage     3 of 3 items passed, 201 s
+    PASS  equiv        6 of 6 items passed, 211 s
+    PASS  parasitics   3 of 3 items passed, 598 s
+    OPEN  electrical   7 of 13 items passed, 599 s
+    OPEN  slack        33 of 36 items passed, 606 s
+    PASS  corners      11 of 11 items passed, 608 s
+    PASS  macros       15 of 15 items passed, 697 s
+    PASS  power        4 of 4 items passed, 802 s
+    PASS  gatesim      22 of 22 items passed, 830 s
+    OPEN  lvs          6 of 7 items passed, 969 s
+    FAIL  ir           0 of 2 items passed, 1112 s
+    PASS  rtl          6 of 6 items passed, 1874 s
+    PASS  mutants      4 of 4 items passed, 2139 s
+    OPEN  routing      4 of 34 items passed, 2622 s
+    OPEN  drc          3 of 10 items passed, 2810 s
+
+The run had not reached its clock, constraint and level checks when this
+record was written. DRC ran on 159 of the die's 792 windows and found 69
+markers in seven rules, in the column around (116, 151) um and in the
+channels at x = 289 to 293 um, where the router's leftovers lie.
+
+The IR drop broke the top's 2.0% share, which the seventh pass met with
+the same slice power (49.39 mW a slice from the slice's own run). The
+worst point lies over ``u_slice0`` just west of the feedthrough band.
+The cause of the rise was not looked into. The grid scripts and the bump
+sources are those of the seventh pass.
+
+=============================  ======================  ======================
+item                           seventh pass            ninth pass
+=============================  ======================  ======================
+routing items passed           not recorded            4 of 34
+setup at SS                    -55.9 ps, 29 endpoints  -65.5 ps, 45 endpoints
+hold at FF                     -0.5 ps, 1 endpoint     -0.1 ps, 1 endpoint
+slew pins over 320 ps (SS)     128 (worst 661.6 ps)    128 (worst 798.7 ps)
+LVS shorts                     20                      104
+IR drop, VDD and VSS           1.74%, 1.60%            2.89%, 2.59%
+=============================  ======================  ======================
+
+The project's own checks on the final netlists and parasitics of both
+levels::
+
+    flat: func SS -134.7 ps setup (69 endpoints), hold +13.9 ps, 0 unconstrained: FAIL
+    flat: func FF setup +234.1 ps, hold -14.7 ps (13 endpoints), 0 unconstrained: FAIL
+    flat: shift SS PASS; shift FF FAIL on the same hold paths
+    SCAN SHIFT PASS (50 chains)
+    xcheck: both reset cases pass
+
+Flat timing's worst setup and hold paths lie inside the slices
+(``s2_kind[1]_reg`` and ``u_input_buffer.head_reg[3]_reg`` to
+``token_active_reg``); across a slice boundary the worst setup slack is
++50.6 ps and the worst hold slack +31.9 ps at SS.
+
 Next
 ----
 
-- Run detailed routing again from ``6_2_route_global.odb`` (make with
-  ``-o`` on it, since the top's floorplan stamp holds the slice views'
-  content), then the repair after routing, the final stage and sign-off
-  with the project's own checks (flat timing, scan shift of the top,
-  four-state check of the final netlists, ``flow/check_targets.py``).
-- Give the detailed router about 40 GB and the whole machine: at
-  10 threads its first pass peaks at 36 GB.
+- Route the top with fewer violations: the M6, M7 and V6 markers in the
+  channels at x = 237 and 292.9 um stay put through every pass, so they
+  need a change of the link guides or the channel routing there, not
+  more passes.
+- Find the cause of the IR rise against the seventh pass.
+- Run the slice's repair after routing once more on its extracted routes:
+  a trial of the stage on the ECO's database, stopped before routing,
+  read +21.4 ps at SS with 52 hold buffers for the scan-in endpoints.

@@ -8,9 +8,9 @@ fill from the home L2, and returns up to five 96-bit results a cycle. It is
 built in ASAP7 at 1.0 GHz as one top level, `aau_top`, with four instances of
 one hardened partition, `aau_slice`, and 23 register-file macros.
 
-![Routed top](runs/img/top_seventh_pass_final.png)
+![Routed top](runs/img/top_ninth_pass_final.png)
 
-*`aau_top` routed, seventh pass (`runs/top_seventh_pass.rst`): the column
+*`aau_top` routed, ninth pass (`runs/top_ninth_pass.rst`): the column
 of the top's logic and its register files on the west, the four slices
 with channels between them, the feedthrough stations in the south and
 north strips, and the links on M7 over the slices.*
@@ -52,16 +52,20 @@ share). An earlier routed run of the ECO missed hold by 80.9 ps at FF and
 failed equivalence, because its new term was not cleared in reset; both
 are repaired in the stage.
 
-The top's ninth pass runs on the repaired RTL with views of the repaired
-slice (`runs/top_ninth_pass.rst`). Up to global routing it gives
-overflow 18 and -48.3 ps at SS (TNS -331.1 ps) with hold met at both
-corners. Its detailed routing was in its second pass (64,466 violations
-after the first) when the working session ended, so it has no repair,
-final data or sign-off run, and the top's figures below still come from
-its seventh pass.
+The top's ninth pass (`runs/top_ninth_pass.rst`, `55c7b3e`) is its
+latest one and runs on the repaired RTL with views of the repaired slice.
+Global routing gave overflow 18. Detailed routing was stopped after seven
+passes with 1,008 violations (3.6 hours at 12 threads), and the repair
+after routing with three more passes left 1,244 (the flow now bounds both
+stages' passes). The final data read -65.5 ps at SS and +4.9 ps of hold
+at FF in the flow. Its whole sign-off run is described in the record and
+below. Against the seventh pass it closes hold at SS and brings hold at FF
+to -0.1 ps, but leaves ten times the router violations (104 LVS shorts),
+and its IR drop of 2.89% on VDD breaks the top's 2.0% share, which the
+seventh pass met; the cause of that rise was not looked into.
 
 The top's seventh pass (`runs/top_seventh_pass.rst`, flow `e16d26e`,
-routing `9370748`) is its last complete one. It has the fourth pass's 80 um
+routing `9370748`) ran on the RTL before the repairs. It has the fourth pass's 80 um
 feedthrough band, the fifth pass's M8 and M9 grid (pairs of 2 um straps
 every 10 um, bumps on a 30 um grid) and its clock feed for the five
 registers beside the east pins, and the north feedthrough station aimed
@@ -87,23 +91,23 @@ The figures below name the run and the commit that gave them.
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, slice | 1.0 GHz at SS | routed, without repair: -57.0 ps at SS (TNS -296.9 ps); after the repair after routing and the writeback ECO (sign-off): -143.6 ps on 6 endpoints (TNS -412.1 ps) | `runs/slice_writeback_eco.rst`, `3c5fc0b` |
-| core clock, top | 1.0 GHz at SS | seventh pass, final data (sign-off): setup -55.9 ps at SS on 29 endpoints (TNS -750.7 ps), output setup met | `runs/top_seventh_pass.rst`, `9370748` |
-| hold | met at SS and FF | slice: -13.3 ps at FF on 3 scan-in endpoints after the writeback ECO (sign-off, `runs/slice_writeback_eco.rst`, `3c5fc0b`); top seventh pass, final data (sign-off): -0.5 ps at FF on one endpoint in both modes | `runs/top_seventh_pass.rst`, `9370748` |
+| core clock, top | 1.0 GHz at SS | ninth pass, final data (sign-off): setup -65.5 ps at SS on 45 endpoints (TNS -1,141 ps, `u_order.take_last_reg` to the enable of `u_order.u_last_gate`) | `runs/top_ninth_pass.rst`, `55c7b3e` |
+| hold | met at SS and FF | slice: -13.3 ps at FF on 3 scan-in endpoints after the writeback ECO (sign-off, `runs/slice_writeback_eco.rst`, `3c5fc0b`); top ninth pass, final data (sign-off): met at SS, -0.1 ps at FF on one endpoint (`scan_in[46]` to `d2d_tx_flit[269]_reg/SI`) in both modes | `runs/top_ninth_pass.rst`, `55c7b3e` |
 | throughput | at least 3,900 results per 1,000 cycles | 4,000 | workload run, `dc48c03` |
 | hit latency | at most 12 cycles | 9 | workload run, `dc48c03` |
 | feedthrough | exactly two cycles | every beat two cycles later, across core resets | feedthrough run, `dc48c03` |
 | slice size | about 22,000 cells, `MISS_ENTRIES` 8 to 24 | 21,620 at synthesis, `MISS_ENTRIES` = 16 | `runs/slice_sizing.rst` |
 | top size | at most 48,000 cells (1.5 times 32,000) | 45,340 at synthesis of the repaired RTL (44,893 at the freeze) | `runs/top_eighth_pass.rst`, `c6990b4` |
-| scan | full scan, chains of at most 800 | slice 8 chains of 565 and 566; top 17 `core_clk` chains of 767 or 768 and one `fab_clk` chain of 98; all 50 chains shifted in simulation through the final netlists of the top's fourth pass and the routed slice | `sim/README.rst`, `runs/top_fourth_pass.rst` |
-| SLVT share | at most 25% at each level | slice 1.1%, top 3.0% of cells (final data, `flow/check_targets.py`) | `runs/top_fourth_pass.rst`, `f404530` |
+| scan | full scan, chains of at most 800 | slice 8 chains of 565 and 566; top 17 `core_clk` chains of 767 or 768 and one `fab_clk` chain of 98; all 50 chains shifted in simulation through the final netlists of the top's ninth pass and the slice with the writeback ECO | `sim/README.rst`, `runs/top_ninth_pass.rst` |
+| SLVT share | at most 25% at each level | slice 1.1%, top 3.6% of cells (final data of the ninth pass, `flow/check_targets.py`) | `runs/top_ninth_pass.rst`, `55c7b3e` |
 | outline | 1.4:1 from 53% slice utilization at RTL freeze | 322.434 x 230.310 um (74,260 um2), 1.400:1; slice placed at 53.1% | `doc/plan.rst`, `runs/frozen_back_end.rst` |
 | channels | at most 12 um | 4.572 um | `runs/frozen_back_end.rst` |
-| layers | slice M1 to M6, top to M7, M8 and M9 for power | slice routed on M2 to M6 with no router violation; top routed on M2 to M7, 107 router violations left (seventh pass) | `runs/slice_repair_after_routing.rst`, `runs/top_seventh_pass.rst` |
-| static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 1.20% on VDD, 1.06% on VSS (writeback ECO, `3c5fc0b`); top 1.74% on VDD, 1.60% on VSS with each slice's own power (seventh pass, sign-off); 2.94% in all on VDD | `runs/slice_repair_after_routing.rst`, `runs/top_seventh_pass.rst` |
-| four-state reset check | no control output unknown after reset | final netlists of the top's fourth pass and the routed slice pass both reset orders | `runs/top_fourth_pass.rst`, `f404530` |
+| layers | slice M1 to M6, top to M7, M8 and M9 for power | slice routed on M2 to M6 with no router violation; top routed on M2 to M7, 1,244 router violations left (ninth pass; 107 in the seventh) | `runs/slice_repair_after_routing.rst`, `runs/top_ninth_pass.rst` |
+| static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 1.20% on VDD, 1.06% on VSS (writeback ECO, `3c5fc0b`); top ninth pass 2.89% on VDD, 2.59% on VSS with each slice's own power, worst at `u_slice0` (sign-off; seventh pass 1.74% and 1.60%); 4.09% in all on VDD | `runs/slice_writeback_eco.rst`, `runs/top_ninth_pass.rst` |
+| four-state reset check | no control output unknown after reset | final netlists of the top's ninth pass and the slice with the writeback ECO pass both reset orders | `runs/top_ninth_pass.rst`, `55c7b3e` |
 | coverage | at least 90% of lines and branches | top 99.74% and 99.52%, slice 100% and 99.72%, in CI | `runs/mutants.rst`, `dc48c03` |
-| flat timing | both corners, no budget relaxed | fourth pass with the routed slice: setup -136.3 ps at SS on 32 endpoints inside the slices (the slice's own miss), hold -13.5 ps at FF on 14 east outputs; shift mode at SS passes (fails) | `runs/top_fourth_pass.rst`, `f404530` |
-| sign-off | `SIGNOFF PASS` at both levels | slice with the writeback ECO (`3c5fc0b`): `SIGNOFF OPEN`, 24 checks pass (equivalence with the patched RTL and the frozen check among them), misses in slack, clocks, electrical and IR (`runs/slice_writeback_eco.rst`); top seventh pass, whole run: `SIGNOFF FAIL`, 21 checks pass (equivalence, gate-level bench, mutants and sdc among them), its IR drop items pass (the check failed only on its stale pending row, now removed), failed DRC (10 M6.AUX.3 markers), open routing, LVS, slack, clocks, electrical and levels, all in `signoff/pending` | `runs/top_seventh_pass.rst`, `9370748` |
+| flat timing | both corners, no budget relaxed | ninth pass with the slice's writeback ECO: setup -134.7 ps at SS on 69 endpoints, the worst inside the slices (`token_active_reg`, the slice's own miss), +50.6 ps on the worst path across a slice boundary; hold -14.7 ps at FF on 13 endpoints, the worst inside the slices, +13.9 ps at SS; no unconstrained endpoint; shift mode passes at SS and fails at FF on the same hold paths | `runs/top_ninth_pass.rst`, `55c7b3e` |
+| sign-off | `SIGNOFF PASS` at both levels | slice with the writeback ECO (`3c5fc0b`): `SIGNOFF OPEN`, 24 checks pass (equivalence with the patched RTL and the frozen check among them), misses in slack, clocks, electrical and IR (`runs/slice_writeback_eco.rst`); top ninth pass (`55c7b3e`), whole run: equivalence, gate-level bench, mutants, crossings, power and 12 more checks pass (17); IR drop fails (2.89% on VDD); routing, DRC (69 markers on the sampled windows), LVS, slack and electrical are open, each in `signoff/pending`; its clock, constraint and level checks had not ended when this table was written, and the seventh pass's figures stand for them | `runs/top_ninth_pass.rst`, `55c7b3e` |
 
 Closed: the specification and plan (`doc/`), the Murphi models of the
 ordering protocol and the slice pipeline, the reference model and its
@@ -115,22 +119,21 @@ with a whole sign-off run, the shift SDCs that time every register, the
 scan shift of every chain and the four-state check on final netlists, and
 the flat timing and rebuild scripts.
 
-Open: the top's layout and sign-off on the repaired design, with flat
-timing across both levels. The slice's repair after routing took over an
-hour of detailed routing passes at a few violations, and every ECO stage
-after it routes the whole slice again (about 40 minutes at 14 threads). At
-the top, the seventh pass's 107 router violations (link wires beside the
-M7 supply straps and at the slices' east edge), the links' slew (95 pins),
-setup at SS (-55.9 ps), hold at FF (-3.5 ps) and port skew, each with its
-sign-off figure in `signoff/pending`; the cause inside the global router
-of its M7 count over the slices; the slice's setup on six endpoints (the
-detoured wire of a new hold buffer), hold on three, slew at four to six
-pins, port skew and its IR share; flat timing, which fails on the slice's
-setup miss; and `make signoff` from a clean build folder, which takes
-longer than a working session (the slice about four hours, the top about
-four). The directed cases that the reference model
-computes (`tests/cases/model_*`) are checked by its own tests but not read
-by the testbench.
+Open: at the top's ninth pass, the router's 1,244 violations (M6, M7 and
+V6 where feedthrough links cross the channels between the slices, and M2
+and M3 in the column) with the 104 LVS shorts that they make, its IR drop
+(2.89% on VDD), setup at SS (-65.5 ps), hold at FF (-0.1 ps), the links'
+slew (128 pins) and the items that its sign-off run lists, each with its
+figure in `signoff/pending`. The top's detailed routing takes over three
+hours for seven passes on this machine, two to three times the seventh
+pass's time, for reasons not yet found. In the slice, setup on six
+endpoints (the detoured wires of the repair after routing), hold on
+three, slew at four to six pins, port skew and its IR share. Flat timing
+fails on the slice's own setup and hold misses. `make signoff` from a
+clean build folder takes longer than a working session (the slice about
+four hours, the top about six). The directed cases that the reference
+model computes (`tests/cases/model_*`) are checked by its own tests but
+not read by the testbench.
 
 ## Using the repository
 
