@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: synth-slice floorplan-slice pdn-slice place-slice abstract-slice synth-top floorplan-top \
-  pdn-top place-top cts-top route-top eco-top final-top ci-flow FORCE
+  pdn-top place-top cts-top route-top eco-top reroute-top grid-top final-top ci-flow FORCE
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -exit

@@ -659,17 +659,25 @@ adds three layers:
   AAU, over all of each slice, its macro half included, with vias to the
   slice's M6 strap pins where they cross
 - M8, east and west, a pair of 2 µm straps every 10 µm, one centred on
-  each bump row and one between
-- M9, north and south, a pair of 2 µm straps every 10 µm, one centred on
-  each bump column and one between
+  each bump row and one between, and a third 2 µm strap in the middle of
+  each 5.2 µm space between two pairs, VDD and VSS by turns
+- M9, north and south, the same as M8, with the pairs centred on the bump
+  columns
+
+The third M8 and M9 straps are added after routing (``flow/top_grid_straps.tcl``),
+since no signal runs on M8 or M9.
 
 The grid is fed from bumps on a 30 µm grid whose first site is 20 µm from
 the AAU's lower left corner in both directions, ten columns by seven rows.
 VDD and VSS alternate along each row and column, which gives 35 sites of
 each. The IR run models each bump as source points every micron along the
-M9 strap of its net that lies under a 10 µm pad centred on the site. Each
+M9 strap of its net whose middle lies under a 10 µm pad centred on the
+site; the third straps lie at the pads' edges and get none. Each
 slice draws 49.3 mW in the workload run, 197 mW of the AAU's 239 mW, and the
-top's grid carries it to the slices' M6 strap pins. With that current, M8
+top's grid carries it to the slices' M6 strap pins. The slice's abstract
+writes each strap pin as pieces one M5 pitch (5.4 µm) long, so that an IR
+analysis that feeds a block's current at the middle of each pin shape feeds
+it along the strap, as the slice draws it. With that current, M8
 and M9 pairs of 1.6 µm straps every 20 µm and bumps on a 40 µm grid dropped
 5.87% at the top (``runs/top_fourth_pass.rst``). 2 µm is the widest strap
 that the kit allows on M8 and M9. This bump pattern is the plan, and the die's bump map replaces

@@ -11,26 +11,31 @@ if {$top} {
 }
 source flow/checks.tcl
 source flow/summary.tcl
-file delete $out_dir/reports/6_4_slack.txt
+
+# Stage names. A second round on the slice starts from its last ECO.
+set input_stage [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_3_route_detail"}]
+set output_stage [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "6_4_eco"}]
+set step [string range $output_stage 0 2]
+file delete $out_dir/reports/${step}_slack.txt
 
 # Extract the routed database in a session of its own. Extraction rewrites
 # the wires that it reads and drops the router's patches, so this session
 # must not extract before it has written its own database.
-set routed_spef $out_dir/6_3_route_detail.spef
-set extract_script $out_dir/6_4_extract.tcl
+set routed_spef $out_dir/$input_stage.spef
+set extract_script $out_dir/${step}_extract.tcl
 set output [open $extract_script w]
-puts $output [list read_db $out_dir/6_3_route_detail.odb]
+puts $output [list read_db $out_dir/$input_stage.odb]
 puts $output [list define_process_corner -ext_model_index 0 X]
 puts $output [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules]
 puts $output [list write_spef $routed_spef]
 close $output
 file delete $routed_spef
-puts "eco: extracting $out_dir/6_3_route_detail.odb"
+puts "eco: extracting $out_dir/$input_stage.odb"
 exec openroad -no_init -exit $extract_script >@ stdout 2>@ stderr
 
 # Read the routed design with its parasitics at every corner. The database
 # keeps the routing layers of the stage that routed it.
-read_db $out_dir/6_3_route_detail.odb
+read_db $out_dir/$input_stage.odb
 set ::clock_tree_built 1
 set_dont_use $dont_use_cells
 read_constraints $::env(SDC_FILE)
@@ -121,8 +126,8 @@ proc estimate_changed_nets {} {
 }
 
 # Report the design before the changes
-write_corner_slacks $out_dir/reports/6_4_slack.txt eco_before
-write_electrical $out_dir/reports/6_4_electrical_before.txt
+write_corner_slacks $out_dir/reports/${step}_slack.txt eco_before
+write_electrical $out_dir/reports/${step}_electrical_before.txt
 
 # Note every net and cell before the changes
 set signatures [dict create]
@@ -260,7 +265,7 @@ if {$top} {
 set_dont_use $hold_cells
 estimate_changed_nets
 set_case_analysis 0 [get_ports scan_en]
-write_corner_slacks $out_dir/reports/6_4_slack.txt eco_repaired
+write_corner_slacks $out_dir/reports/${step}_slack.txt eco_repaired
 
 # Legalize new and resized cells alone. Every other cell is locked, so that
 # its pins stay under the wires that the router left, and a cell that only
@@ -290,8 +295,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 estimate_changed_nets
-write_corner_slacks $out_dir/reports/6_4_slack.txt eco_legalized
-if {[catch {check_placement -verbose -report_file $out_dir/reports/6_4_placement.txt} message]} {
+write_corner_slacks $out_dir/reports/${step}_slack.txt eco_legalized
+if {[catch {check_placement -verbose -report_file $out_dir/reports/${step}_placement.txt} message]} {
   lappend flow_failures "check_placement: $message"
 }
 
@@ -310,7 +315,7 @@ puts "eco: [llength $rerouted] nets to route again"
 # Route the changed nets globally, then in detail on the detailed router's
 # layers
 global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $out_dir/reports/6_4_congestion.rpt
+  -congestion_report_file $out_dir/reports/${step}_congestion.rpt
 
 # Fill the empty sites before routing, so that the router sees the rails of
 # the fill and decap cells. Each flavor needs its own fill beside its cells.
@@ -331,7 +336,7 @@ if {$top} {
 # wires are destroyed as well and the router runs again.
 # DROUTE_END_ITER, when set, bounds the router's passes, as in the routing
 # stage.
-set drc_report $out_dir/reports/6_4_route_drc.rpt
+set drc_report $out_dir/reports/${step}_route_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
   lappend route_args -droute_end_iter $::env(DROUTE_END_ITER)
@@ -369,10 +374,10 @@ if {$violations && !$top} {
 
 # Write the database before the antenna check and extraction, which both
 # rewrite the wires
-write_db $out_dir/6_4_eco.odb
+write_db $out_dir/$output_stage.odb
 
 # Check antennas on the new routes
-set antenna_nets [check_antennas -report_file $out_dir/reports/6_4_antennas.txt]
+set antenna_nets [check_antennas -report_file $out_dir/reports/${step}_antennas.txt]
 if {$antenna_nets} {
   lappend flow_failures "$antenna_nets nets break an antenna rule"
 }
@@ -380,18 +385,18 @@ if {$antenna_nets} {
 # Report the design on its new routes
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/6_4_eco.spef
+write_spef $out_dir/$output_stage.spef
 foreach corner $corners {
-  read_spef -corner $corner $out_dir/6_4_eco.spef
+  read_spef -corner $corner $out_dir/$output_stage.spef
 }
-write_corner_slacks $out_dir/reports/6_4_slack.txt eco_after
-write_electrical $out_dir/reports/6_4_electrical.txt
-write_summary $out_dir/reports/6_4_summary.txt eco
-set output [open $out_dir/reports/6_4_summary.txt a]
+write_corner_slacks $out_dir/reports/${step}_slack.txt eco_after
+write_electrical $out_dir/reports/${step}_electrical.txt
+write_summary $out_dir/reports/${step}_summary.txt eco
+set output [open $out_dir/reports/${step}_summary.txt a]
 puts $output "eco changed cells $changed"
 puts $output "eco rerouted nets [llength $rerouted]"
 puts $output "router violations $violations"
 puts $output "antenna nets $antenna_nets"
 close $output
 
-finish_checks $out_dir/reports/6_4_checks.txt
+finish_checks $out_dir/reports/${step}_checks.txt

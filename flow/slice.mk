@@ -1,6 +1,6 @@
 # Slice flow
 
-.PHONY: cts-slice route-slice eco-slice eco-rtl-slice final-slice views-slice
+.PHONY: cts-slice route-slice eco-slice eco-rtl-slice eco-timing-slice final-slice views-slice
 
 # Slice settings
 SLICE := $(BUILD)/aau_slice
@@ -125,10 +125,20 @@ $(SLICE)/6_5_eco_rtl.odb: $(SLICE)/6_5_eco_rtl.stamp
 	$(call run,$(SLICE_ENV) $(OPENROAD) flow/eco_writeback_room.tcl,6_5_eco_rtl)
 	@cat $(SLICE)/reports/6_5_slack.txt $(SLICE)/reports/6_5_summary.txt
 
+# Second repair on the extracted routes of the writeback ECO
+eco-timing-slice: $(SLICE)/6_6_eco_timing.odb
+
+$(SLICE)/6_6_eco_timing.stamp: $(SLICE)/6_5_eco_rtl.odb flow/eco.tcl flow/aau_slice.sdc $(CORNER_SESSION) FORCE
+	$(call stamp,)
+
+$(SLICE)/6_6_eco_timing.odb: $(SLICE)/6_6_eco_timing.stamp
+	$(call run,$(SLICE_ENV) ECO_INPUT=6_5_eco_rtl ECO_OUTPUT=6_6_eco_timing $(OPENROAD) flow/eco.tcl,6_6_eco_timing)
+	@cat $(SLICE)/reports/6_6_slack.txt
+
 # Final database, netlist and GDS
 final-slice: $(SLICE)/6_final.gds
 
-$(SLICE)/6_final.stamp: $(SLICE)/6_5_eco_rtl.odb flow/finish.tcl flow/aau_slice.sdc $(CORNER_SESSION) FORCE
+$(SLICE)/6_final.stamp: $(SLICE)/6_6_eco_timing.odb flow/finish.tcl flow/aau_slice.sdc $(CORNER_SESSION) FORCE
 	$(call stamp,)
 
 $(SLICE)/6_final.odb: $(SLICE)/6_final.stamp

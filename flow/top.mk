@@ -144,10 +144,33 @@ $(TOP)/6_4_eco.odb: $(TOP)/6_4_eco.stamp
 	$(call run,$(TOP_ENV) DROUTE_END_ITER=$(ECO_END_ITER) $(OPENROAD) flow/eco.tcl,6_4_eco)
 	@cat $(TOP)/reports/6_4_slack.txt
 
+# Top: route again the nets that the repair stage's router left in violation
+reroute-top: $(TOP)/6_5_reroute.odb
+
+$(TOP)/6_5_reroute.stamp: $(TOP)/6_4_eco.odb flow/top_reroute.tcl flow/top_link_guides.tcl flow/checks.tcl \
+  $(TOP_SESSION) FORCE
+	$(call stamp,DROUTE_END_ITER=$(ECO_END_ITER))
+
+$(TOP)/6_5_reroute.odb: $(TOP)/6_5_reroute.stamp
+	$(call run,$(TOP_ENV) DROUTE_END_ITER=$(ECO_END_ITER) $(OPENROAD) flow/top_reroute.tcl,6_5_reroute)
+	@grep "reroute:\|link_guides:" $(TOP)/logs/6_5_reroute.log
+
+# Top grid: a third M8 and M9 strap between the pairs, and the slice's
+# supply pins as its abstract now gives them
+grid-top: $(TOP)/6_6_grid.odb
+
+$(TOP)/6_6_grid.stamp: $(TOP)/6_5_reroute.odb flow/top_grid_straps.tcl flow/top_grid.tcl flow/checks.tcl \
+  $(TOP_SESSION) FORCE
+	$(call stamp,)
+
+$(TOP)/6_6_grid.odb: $(TOP)/6_6_grid.stamp
+	$(call run,$(TOP_ENV) $(OPENROAD) flow/top_grid_straps.tcl,6_6_grid)
+	@grep "grid_straps:" $(TOP)/logs/6_6_grid.log
+
 # Top final database, netlist and GDS
 final-top: $(TOP)/6_final.gds
 
-$(TOP)/6_final.stamp: $(TOP)/6_4_eco.odb flow/top_finish.tcl flow/aau_top.sdc $(TOP_CORNER_SESSION) FORCE
+$(TOP)/6_final.stamp: $(TOP)/6_6_grid.odb flow/top_finish.tcl flow/aau_top.sdc $(TOP_CORNER_SESSION) FORCE
 	$(call stamp,)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
@@ -160,8 +183,8 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds flow/gds.py
 
 # Copy the top grid's bump sources into the sign-off configuration
 .PHONY: power-sources
-power-sources: $(TOP)/3_pdn.odb
+power-sources: $(TOP)/6_6_grid.odb
 	{ echo "# Bump sources of the top grid. Written by make power-sources from the report of"; \
-	  echo "# flow/top_pdn.tcl; do not edit."; echo "[power]"; \
-	  grep -v '^#' $(TOP)/reports/3_power_sources.toml; } > signoff/aau_top.power.toml
+	  echo "# flow/top_grid_straps.tcl; do not edit."; echo "[power]"; \
+	  grep -v '^#' $(TOP)/reports/6_6_power_sources.toml; } > signoff/aau_top.power.toml
 	@echo "flow: $$(grep -c M9 signoff/aau_top.power.toml) bump source points in signoff/aau_top.power.toml"

@@ -4,7 +4,7 @@ set corners {slow typical fast}
 source flow/top_corners.tcl
 source flow/checks.tcl
 source flow/summary.tcl
-read_db $out_dir/6_4_eco.odb
+read_db $out_dir/6_6_grid.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
@@ -45,8 +45,8 @@ write_summary $out_dir/reports/6_summary.txt final
 
 # Add what the router left after the repair, which sign-off judges
 set violations 0
-if {[file exists $out_dir/reports/6_4_route_drc.rpt]} {
-  set violations [regexp -all -line {^violation type} [exec cat $out_dir/reports/6_4_route_drc.rpt]]
+if {[file exists $out_dir/reports/6_5_route_drc.rpt]} {
+  set violations [regexp -all -line {^violation type} [exec cat $out_dir/reports/6_5_route_drc.rpt]]
 }
 set output [open $out_dir/reports/6_summary.txt a]
 puts $output "router violations $violations"

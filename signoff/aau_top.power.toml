@@ -1,5 +1,5 @@
 # Bump sources of the top grid. Written by make power-sources from the report of
-# flow/top_pdn.tcl; do not edit.
+# flow/top_grid_straps.tcl; do not edit.
 [power]
 sources.VDD = [
   ["M9", 21.400, 15.000],
