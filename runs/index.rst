@@ -552,6 +552,26 @@ results are in the records.
      - 
      - 1,244
      - 70,611
+   * - :doc:`slice_timing_eco`
+     - aau_slice
+     - ``6f7d2ea``
+     - second repair after routing (5 router passes, clean) and final stage
+     - -145.6 (SS, extracted)
+     - -273.1
+     - +17.8 (SS), +3.1 (FF)
+     - 
+     - 0
+     - 62,077
+   * - :doc:`top_ninth_pass_repairs`
+     - aau_top
+     - ``6f7d2ea``
+     - the router's nets routed again (3 passes), third M8 and M9 straps, final stage
+     - -49.6 (SS, extracted; sign-off -65.4)
+     - -538.2
+     - +14.5 (SS), +3.9 (FF)
+     - 
+     - 1,018
+     - 70,611
 
 The bench's figures are in :doc:`bench_throughput`, the scan shift in
 :doc:`scan_shift`, and the shift-mode constraints in :doc:`shift_constraints`.

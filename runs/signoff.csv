@@ -2,18 +2,18 @@ name,figure,value
 aau_slice,bench_cycles,5617
 aau_slice,bench_hit_latency_cycles,9
 aau_slice,bench_ops_per_kcycle,4000
-aau_slice,cell_area_um2,4087.77
+aau_slice,cell_area_um2,4092.84
 aau_slice,core_area_um2,9132.91
 aau_slice,die_area_um2,9234.39
 aau_slice,excepted_endpoints,0
 aau_slice,exceptions,2
-aau_slice,hold_slack_ns,-0.01334
+aau_slice,hold_slack_ns,0.000115
 aau_slice,period_ns,1
-aau_slice,power_mw,49.3928
-aau_slice,setup_slack_ns,-0.143626
+aau_slice,power_mw,49.4017
+aau_slice,setup_slack_ns,-0.14556
 aau_slice,synth_cells,21264
 aau_slice,timed_endpoints,19527
-aau_slice,wire_length_um,244853
+aau_slice,wire_length_um,245145
 aau_top,bench_cycles,5697
 aau_top,bench_hit_latency_cycles,9
 aau_top,bench_ops_per_kcycle,4000
