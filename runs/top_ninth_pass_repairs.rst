@@ -149,16 +149,27 @@ Sign-off
 --------
 
 ``signoff run signoff/aau_top.toml --record -j 10`` on the final data, on
-the slice's second repair (started at 09:03)::
+the slice's second repair (started at 09:03, 4,468 s)::
 
     PASS  lock, size, placement, structure, grid, design, bench, crossings,
-          equiv, coverage, parasitics, corners, macros, gatesim, power, rtl, mutants
+          equiv, coverage, parasitics, corners, macros, gatesim, power, rtl,
+          mutants, exceptions, constrained, sdc, goals
     OPEN  electrical   7 of 13 items passed
     OPEN  slack        33 of 36 items passed
     OPEN  lvs          6 of 7 items passed
     FAIL  ir           2 of 3 items passed
     OPEN  routing      4 of 33 items passed
     OPEN  drc          3 of 11 items passed
+    OPEN  clocks       14 of 16 items passed
+    OPEN  levels       0 of 1 items passed
+    SIGNOFF FAIL aau_top (not signed off): 21 passed; failed: ir; open: routing, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+        fail port_skew/func/SS/core_clk: 0.076047 ns (at most 0.05), l2_port_up[0]_reg/CLK at 0.5417, mean 0.4657; 33 of 1967 port registers over
+        fail port_skew/func/TT/core_clk: 0.055257 ns (at most 0.05), l2_port_up[0]_reg/CLK at 0.4057, mean 0.3505; 1 of 1967 port registers over
+
+The clock, constraint and level checks ended this time: the constraint
+audit took about an hour for each mode at SS. Port skew is 76.0 ps at SS on 33
+registers (the seventh pass 80.7 ps on 199) and met at FF; the level check
+stays open while the slice's own run is ``SIGNOFF OPEN``.
 
 The slice's own sign-off run was going on beside it and had emptied its
 report when this run's power and IR checks read it, so they counted each
@@ -173,7 +184,9 @@ again alone once the slice's run had ended
     fail pending/*: nothing fails under the pending row aau_top:ir: remove the row
 
 The row is removed. The worst node is again over the counter register
-file in the column, where the seventh pass had it (12.2 mV).
+file in the column, where the seventh pass had it (12.2 mV). The whole
+run's ``power_mw`` in ``runs/signoff.csv`` (41.96) is the top's own power;
+the run of the two checks alone reports 239.56 mW with the slices.
 
 =================================  ======================  ======================  ======================
 item                               seventh pass            ninth pass              ninth pass, repaired
@@ -185,6 +198,7 @@ router violations                  107                     1,244                
 LVS shorts                         20                      104                     121
 DRC markers (sampled windows)      10 in 1 rule            69 in 7 rules           65 in 8 rules
 slew pins over 320 ps at SS        128 (worst 661.6 ps)    128 (798.7 ps)          123 (878.7 ps)
+port skew at SS                    80.7 ps, 199 registers  not reached             76.0 ps, 33 registers
 =================================  ======================  ======================  ======================
 
 Of the DRC markers, 59 lie in the column around (116, 150) um, three at

@@ -82,7 +82,7 @@ worse link slew (878.7 ps); each stands in `signoff/pending`.
 | four-state reset check | no control output unknown after reset | final netlists of the top's ninth pass with its closure stages and the slice with its second repair pass both reset orders | `runs/top_ninth_pass_repairs.rst`, `6f7d2ea` |
 | coverage | at least 90% of lines and branches | top 99.74% and 99.52%, slice 100% and 99.72%, in CI | `runs/mutants.rst`, `dc48c03` |
 | flat timing | both corners, no budget relaxed | ninth pass with its closure stages and the slice's second repair: setup -142.8 ps at SS on 65 endpoints, the worst inside the slices (`token_active_reg`, the slice's own miss), +55.7 ps across a slice boundary; hold -8.9 ps at FF on one path across a slice boundary (`g_queue[2].u_queue.entry[206]_reg` to `u_slice2/request_q[79]_reg`), met at SS; no unconstrained endpoint; shift mode passes at SS and fails at FF on the same hold path | `runs/top_ninth_pass_repairs.rst`, `6f7d2ea` |
-| sign-off | `SIGNOFF PASS` at both levels | slice with the second repair after routing (`6f7d2ea`): `SIGNOFF OPEN`, 24 checks pass (equivalence with the patched RTL and the frozen check among them), open in slack, clocks, electrical and IR (`runs/slice_timing_eco.rst`); top, ninth pass with its closure stages (`6f7d2ea`), whole run: equivalence, gate-level bench, mutants, macros, crossings, power and 11 more checks pass (17); routing, DRC (65 markers on the sampled windows), LVS, slack and electrical are open, each in `signoff/pending`; its power and IR checks read the slices at 0 mW while the slice's own run was going on, and the two checks run again alone pass (1.61% on VDD); its clock, constraint and level checks had not ended when this table was written, and the seventh pass's figures stand for the clock row | `runs/top_ninth_pass_repairs.rst`, `6f7d2ea` |
+| sign-off | `SIGNOFF PASS` at both levels | slice with the second repair after routing (`6f7d2ea`): `SIGNOFF OPEN`, 24 checks pass (equivalence with the patched RTL and the frozen check among them), open in slack, clocks, electrical and IR (`runs/slice_timing_eco.rst`); top, ninth pass with its closure stages (`6f7d2ea`), whole run: `SIGNOFF FAIL` with 21 checks passed (equivalence, gate-level bench, mutants, macros, crossings, sdc and power among them), open in routing, DRC (65 markers on the sampled windows), LVS (121 shorts), slack, clocks (port skew 76.0 ps at SS), electrical and levels, each in `signoff/pending`; it failed IR only because the drop met the share under a pending row, with the slices read at 0 mW while the slice's own run was going on; power and IR run again alone pass (1.61% on VDD, 1.49% on VSS) and the row is removed | `runs/top_ninth_pass_repairs.rst`, `6f7d2ea` |
 
 Closed: the specification and plan (`doc/`), the Murphi models of the
 ordering protocol and the slice pipeline, the reference model and its
