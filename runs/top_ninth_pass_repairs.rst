@@ -183,7 +183,13 @@ again alone once the slice's run had ended
     pass drop/VSS: 1.4923 % (at most 2), 10.4 mV at u_counter_ram.u_macro (124.168, 149.808)
     fail pending/*: nothing fails under the pending row aau_top:ir: remove the row
 
-The row is removed. The worst node is again over the counter register
+The row is removed, and the two checks run once more with it gone
+(``--out build/signoff_top_ir2``) read the same drop::
+
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+
+The worst node is again over the counter register
 file in the column, where the seventh pass had it (12.2 mV). The whole
 run's ``power_mw`` in ``runs/signoff.csv`` (41.96) is the top's own power;
 the run of the two checks alone reports 239.56 mW with the slices.

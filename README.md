@@ -60,8 +60,9 @@ in front of the counter register file's pin edge where its placement is
 too dense, rose from 624 to 798. Against the seventh pass, the last layout
 of the RTL before the repairs (107 router violations, setup -55.9 ps at SS,
 20 LVS shorts, 10 DRC markers, worst slew 661.6 ps), the top still has
-more router violations and LVS shorts, slower setup (-65.4 ps at SS) and a
-worse link slew (878.7 ps); each stands in `signoff/pending`.
+more router violations, LVS shorts (121) and DRC markers (65), slower setup
+(-65.4 ps at SS) and a worse link slew (878.7 ps); each stands in
+`signoff/pending`.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
